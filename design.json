@@ -20,6 +20,7 @@
     "rtl/smmu_stall_queue.sv",
     "rtl/smmu_lookup.sv",
     "rtl/smmu_slave_port.sv",
+    "rtl/smmu_issue_queue.sv",
     "rtl/smmu_master_port.sv",
     "rtl/knitting_smmu.sv"
   ],

@@ -87,7 +87,8 @@ through the wrappers ``smmu_sram_*``, ``smmu_clock_gate``, ``smmu_sync`` and ``s
      - four 128x64 1R1W macros in two banks, eight entries of 128 bits per context
    * - downstream port
      - ``smmu_master_port``
-     - AR and AW issue registers, W forwarding, R and B return
+     - AR and AW issue registers (``smmu_issue_queue``, one each, with a four-entry queue), W forwarding, R and B
+       return
    * - registers
      - ``smmu_regs``
      - register file and commands in the ``aclk`` domain, interrupts
@@ -185,6 +186,13 @@ and issues in cycle 6, so the hit bound is six cycles.
 The TLB read, compare and select are split over S2 and S3 so that no cycle holds more than the SRAM access plus a
 compare or a select. The compare of two ways sits beside their macros, and only a preselected pair result travels
 to the spine.
+
+The S3 decision reads its context's state, queue pointers and stall setting, and compares its ARID with the two
+transactions ahead of it. Both are prepared in S2: the context index is decoded there into a one-hot select, which
+picks the state by and-or gates, and the two ARID compares are registered. The binary index drove every context's
+select logic and needed about 230 ps of buffering on the slow corner, which made the S3 decision the longest path of
+the placed design (run a0-place-3). The write payload in stage M is loaded without waiting for the S3 hold decision,
+because a hold cycle clears the stage's valid flag and does not pop the AW buffer.
 
 The S1 loop is the one path that cannot be pipelined without reordering a context's traffic. In one cycle it
 reads the 32-entry context state (normal, holding, stalled, terminating, queue count, reservations and pointers),

@@ -244,10 +244,12 @@ module smmu_lookup
   logic grant_aw;
   logic m_ar_load;
   logic m_aw_load;
+  logic m_aw_take;
 
   assign ar_stream = ar_head.stream;
   assign m_ar_load = ar_head_valid & (!m_ar_valid_q | grant_ar);
-  assign m_aw_load = aw_present_valid & (!m_aw_valid_q | grant_aw) & !write_held_q & !hold_event;
+  assign m_aw_take = aw_present_valid & (!m_aw_valid_q | grant_aw) & !write_held_q;
+  assign m_aw_load = m_aw_take & !hold_event;
   assign ar_head_pop = m_ar_load;
   assign aw_present_pop = m_aw_load;
 
@@ -278,7 +280,9 @@ module smmu_lookup
       m_ar_context_q <= ar_context;
       m_ar_select_q <= ar_matched ? (NUM_CONTEXTS'(1) << ar_context) : '0;
     end
-    if (m_aw_load) begin
+    // payload is also taken in a hold cycle, in which m_aw_valid_q clears and
+    // the buffer is not popped, so nothing reads it before the next load
+    if (m_aw_take) begin
       m_aw_q <= aw_present;
       m_aw_matched_q <= aw_matched;
       m_aw_context_q <= aw_context;
@@ -946,9 +950,13 @@ module smmu_lookup
   logic prev_take_q;
   logic prev_retire_q;
   logic prev_issue_read_q;
-  logic [ID_W-1:0] prev_id_q;
   logic older_issue_read_q;
-  logic [ID_W-1:0] older_id_q;
+  // S3's context as a one-hot select and its ARID compared with the two
+  // transactions ahead of it, all prepared in S2, off the S3 decision path
+  logic [NUM_CONTEXTS-1:0] s3_onehot_q;
+  logic s3_same_prev_id_q;
+  logic s3_same_older_id_q;
+  logic [ID_W-1:0] prev_id_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -983,6 +991,10 @@ module smmu_lookup
     s3_oldest_q <= s2_q.ticket == s2_serve;
     s3_oldest_after_retire_q <= s2_q.ticket == (s2_serve + 9'd1);
     s3_idle_q <= read_idle[s2_q.addr.id];
+    s3_onehot_q <= NUM_CONTEXTS'(1) << s2_q.context_index;
+    // s3_q.addr.id becomes prev_id_q next cycle, and prev_id_q the older one
+    s3_same_prev_id_q <= s2_q.addr.id == s3_q.addr.id;
+    s3_same_older_id_q <= s2_q.addr.id == prev_id_q;
     case (s2_q.word)
       WORD_VTCR: table_rsp_rdata <= vtcr_word;
       WORD_BASE: table_rsp_rdata <= base_word;
@@ -1022,32 +1034,40 @@ module smmu_lookup
   logic [3:0] output_cache;
   axi_addr_t output_addr;
 
-  assign c_state = state_q[s3_q.context_index];
-  assign c_head = head_q[s3_q.context_index];
-  assign c_tail = tail_q[s3_q.context_index];
-  assign c_walking = walking_q[s3_q.context_index];
-  assign c_abort = abort_q[s3_q.context_index];
-  assign c_rewalk = rewalk_q[s3_q.context_index];
+  // and-or selects on the one-hot context, which load each select bit lightly
+  always_comb begin
+    c_state = '0;
+    c_head = '0;
+    c_tail = '0;
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      c_state |= state_q[c] & {2{s3_onehot_q[c]}};
+      c_head |= head_q[c] & {4{s3_onehot_q[c]}};
+      c_tail |= tail_q[c] & {4{s3_onehot_q[c]}};
+    end
+  end
+  assign c_walking = |(walking_q & s3_onehot_q);
+  assign c_abort = |(abort_q & s3_onehot_q);
+  assign c_rewalk = |(rewalk_q & s3_onehot_q);
 
   // after a resume the head is walked again rather than looked up
   assign tlb_usable = tlb_hit & !(s3_replay & c_rewalk);
 
-  assign same_take = prev_take_q & (prev_id_q == s3_q.addr.id);
-  assign same_retire = prev_retire_q & (prev_id_q == s3_q.addr.id);
+  assign same_take = prev_take_q & s3_same_prev_id_q;
+  assign same_retire = prev_retire_q & s3_same_prev_id_q;
   assign no_ticket = same_retire ? (same_take ? s3_free_q : s3_free_after_retire_q) : (!same_take & s3_free_q);
   assign ticket_oldest = same_retire ? s3_oldest_after_retire_q : s3_oldest_q;
   assign new_ticket = same_take ? s3_next_plus_one_q : s3_next_q;
   assign ticket_after = same_take ? s3_next_plus_two_q : s3_next_plus_one_q;
   assign serve_after = same_retire ? s3_serve_plus_two_q : s3_serve_plus_one_q;
   // reads issued in the last two cycles are not yet in the per-ID counters
-  assign idle_now = s3_idle_q & !(prev_issue_read_q & (prev_id_q == s3_q.addr.id)) & !(older_issue_read_q & (older_id_q == s3_q.addr.id));
+  assign idle_now = s3_idle_q & !(prev_issue_read_q & s3_same_prev_id_q) & !(older_issue_read_q & s3_same_older_id_q);
 
   assign s3_live = s3_valid_q & !s3_q.squash;
   assign s3_arrival = s3_live & (s3_q.kind == KIND_ARRIVAL);
   assign s3_unmatched = s3_live & (s3_q.kind == KIND_UNMATCHED);
   assign s3_replay = s3_live & (s3_q.kind == KIND_REPLAY) & ((c_state == STATE_HOLDING) | (c_state == STATE_TERMINATING)) & (s3_q.pointer == c_head) & !c_walking;
   assign hit_path = s3_q.matched & !s3_q.queue_path & (c_state == STATE_NORMAL);
-  assign stall_mode = context_stall[s3_q.context_index];
+  assign stall_mode = |(context_stall & s3_onehot_q);
 
   // translation outcome
   assign identity = s3_q.matched ? (s3_q.mode == MODE_BYPASS) : s3_q.pass;
@@ -1306,7 +1326,6 @@ module smmu_lookup
 
   always_ff @(posedge clk) begin
     prev_id_q <= s3_q.addr.id;
-    older_id_q <= prev_id_q;
     if (do_global_fault) begin
       global_fault_write <= s3_q.write;
       global_fault_id <= s3_q.addr.id;
@@ -1341,16 +1360,15 @@ module smmu_lookup
     end
   end
 
+  // the payload is taken every cycle: a walker reads it only with its walk_start_valid
   always_ff @(posedge clk) begin
-    if (do_walk) begin
-      walk_start.context_index <= s3_q.context_index;
-      walk_start.ipa_page <= s3_q.addr.addr[47:12];
-      walk_start.write <= s3_q.write;
-      walk_start.instruction <= s3_q.addr.prot[2];
-      walk_start.vmid <= s3_vmid_q;
-      walk_start.tcr <= s3_tcr_q;
-      walk_start.base_page <= s3_base_q;
-    end
+    walk_start.context_index <= s3_q.context_index;
+    walk_start.ipa_page <= s3_q.addr.addr[47:12];
+    walk_start.write <= s3_q.write;
+    walk_start.instruction <= s3_q.addr.prot[2];
+    walk_start.vmid <= s3_vmid_q;
+    walk_start.tcr <= s3_tcr_q;
+    walk_start.base_page <= s3_base_q;
   end
 
   // replay streams, one context per bank
@@ -1438,7 +1456,7 @@ module smmu_lookup
   logic s3_context_event;
 
   assign s3_context_event = s3_valid_q & s3_q.matched & ((s3_q.kind == KIND_ARRIVAL) | (s3_q.kind == KIND_REPLAY));
-  assign s3_select = s3_context_event ? (NUM_CONTEXTS'(1) << s3_q.context_index) : '0;
+  assign s3_select = s3_context_event ? s3_onehot_q : '0;
   assign completion_select = grant_completion ? (NUM_CONTEXTS'(1) << completion_q.context_index) : '0;
   assign command_select = cmd_valid ? (NUM_CONTEXTS'(1) << cmd_context) : '0;
   assign block_select = (do_block & s3_context_event) ? s3_select : '0;

@@ -92,163 +92,63 @@ module smmu_master_port
 
   localparam int OUTSTANDING_LIMIT = 27;
 
-  // read issue register and its backing queue
-  logic ar_out_valid_q;
-  axi_addr_t ar_out_q;
-  axi_addr_t [3:0] ar_queue_q;
-  logic [1:0] ar_queue_read_q;
-  logic [1:0] ar_queue_write_q;
-  logic [2:0] ar_queue_count_q;
+  // issue registers, each with a four-entry queue behind it
+  logic ar_out_valid;
+  axi_addr_t ar_out;
   logic ar_pop;
-  logic ar_open;
-  logic ar_direct;
-  logic [2:0] ar_queue_count_next;
-  logic ar_out_valid_next;
-
-  // the issue register takes S3 directly when nothing waits ahead of it, and
-  // its selects leave out the late issue strobe
-  assign ar_pop = ar_out_valid_q & m_axi_arready;
-  assign ar_open = (ar_queue_count_q == 3'd0) & (!ar_out_valid_q | ar_pop);
-  assign ar_direct = issue_ar_valid & ar_open;
-
-  always_comb begin
-    ar_queue_count_next = ar_queue_count_q;
-    ar_out_valid_next = ar_out_valid_q;
-    if (ar_direct) begin
-      ar_out_valid_next = 1'b1;
-    end else begin
-      if (issue_ar_valid) begin
-        ar_queue_count_next = ar_queue_count_next + 3'd1;
-      end
-      if (ar_pop) begin
-        if (ar_queue_count_q != 3'd0) begin
-          ar_queue_count_next = ar_queue_count_next - 3'd1;
-        end else begin
-          ar_out_valid_next = 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ar_out_valid_q <= 1'b0;
-      ar_queue_count_q <= '0;
-      ar_queue_read_q <= '0;
-      ar_queue_write_q <= '0;
-    end else begin
-      ar_out_valid_q <= ar_out_valid_next;
-      ar_queue_count_q <= ar_queue_count_next;
-      if (issue_ar_valid & !ar_open) begin
-        ar_queue_write_q <= ar_queue_write_q + 2'd1;
-      end
-      if (ar_pop & (ar_queue_count_q != 3'd0)) begin
-        ar_queue_read_q <= ar_queue_read_q + 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!ar_open & (ar_queue_count_q != 3'd4)) begin
-      ar_queue_q[ar_queue_write_q] <= issue_ar;
-    end
-    if (ar_open) begin
-      ar_out_q <= issue_ar;
-    end else if (ar_pop) begin
-      ar_out_q <= ar_queue_q[ar_queue_read_q];
-    end
-  end
-
-  assign m_axi_arvalid = ar_out_valid_q;
-  assign m_axi_arid = ar_out_q.id;
-  assign m_axi_araddr = ar_out_q.addr;
-  assign m_axi_arlen = ar_out_q.len;
-  assign m_axi_arsize = ar_out_q.size;
-  assign m_axi_arburst = ar_out_q.burst;
-  assign m_axi_arlock = ar_out_q.lock;
-  assign m_axi_arcache = ar_out_q.cache;
-  assign m_axi_arprot = ar_out_q.prot;
-  assign m_axi_arqos = ar_out_q.qos;
-  assign m_axi_aruser = ar_out_q.stream;
-
-  // write issue register and its backing queue
-  logic aw_out_valid_q;
-  axi_addr_t aw_out_q;
-  axi_addr_t [3:0] aw_queue_q;
-  logic [1:0] aw_queue_read_q;
-  logic [1:0] aw_queue_write_q;
-  logic [2:0] aw_queue_count_q;
+  logic ar_queue_empty;
+  logic aw_out_valid;
+  axi_addr_t aw_out;
   logic aw_pop;
-  logic aw_open;
-  logic aw_direct;
-  logic [2:0] aw_queue_count_next;
-  logic aw_out_valid_next;
+  logic aw_queue_empty;
 
-  // the issue register takes S3 directly when nothing waits ahead of it, and
-  // its selects leave out the late issue strobe
-  assign aw_pop = aw_out_valid_q & m_axi_awready;
-  assign aw_open = (aw_queue_count_q == 3'd0) & (!aw_out_valid_q | aw_pop);
-  assign aw_direct = issue_aw_valid & aw_open;
+  smmu_issue_queue u_ar_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .issue_valid(issue_ar_valid),
+    .issue(issue_ar),
+    .out_valid(ar_out_valid),
+    .out(ar_out),
+    .out_ready(m_axi_arready),
+    .pop(ar_pop),
+    .empty(ar_queue_empty)
+  );
 
-  always_comb begin
-    aw_queue_count_next = aw_queue_count_q;
-    aw_out_valid_next = aw_out_valid_q;
-    if (aw_direct) begin
-      aw_out_valid_next = 1'b1;
-    end else begin
-      if (issue_aw_valid) begin
-        aw_queue_count_next = aw_queue_count_next + 3'd1;
-      end
-      if (aw_pop) begin
-        if (aw_queue_count_q != 3'd0) begin
-          aw_queue_count_next = aw_queue_count_next - 3'd1;
-        end else begin
-          aw_out_valid_next = 1'b0;
-        end
-      end
-    end
-  end
+  smmu_issue_queue u_aw_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .issue_valid(issue_aw_valid),
+    .issue(issue_aw),
+    .out_valid(aw_out_valid),
+    .out(aw_out),
+    .out_ready(m_axi_awready),
+    .pop(aw_pop),
+    .empty(aw_queue_empty)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_out_valid_q <= 1'b0;
-      aw_queue_count_q <= '0;
-      aw_queue_read_q <= '0;
-      aw_queue_write_q <= '0;
-    end else begin
-      aw_out_valid_q <= aw_out_valid_next;
-      aw_queue_count_q <= aw_queue_count_next;
-      if (issue_aw_valid & !aw_open) begin
-        aw_queue_write_q <= aw_queue_write_q + 2'd1;
-      end
-      if (aw_pop & (aw_queue_count_q != 3'd0)) begin
-        aw_queue_read_q <= aw_queue_read_q + 2'd1;
-      end
-    end
-  end
+  assign m_axi_arvalid = ar_out_valid;
+  assign m_axi_arid = ar_out.id;
+  assign m_axi_araddr = ar_out.addr;
+  assign m_axi_arlen = ar_out.len;
+  assign m_axi_arsize = ar_out.size;
+  assign m_axi_arburst = ar_out.burst;
+  assign m_axi_arlock = ar_out.lock;
+  assign m_axi_arcache = ar_out.cache;
+  assign m_axi_arprot = ar_out.prot;
+  assign m_axi_arqos = ar_out.qos;
+  assign m_axi_aruser = ar_out.stream;
 
-  always_ff @(posedge clk) begin
-    if (!aw_open & (aw_queue_count_q != 3'd4)) begin
-      aw_queue_q[aw_queue_write_q] <= issue_aw;
-    end
-    if (aw_open) begin
-      aw_out_q <= issue_aw;
-    end else if (aw_pop) begin
-      aw_out_q <= aw_queue_q[aw_queue_read_q];
-    end
-  end
-
-  assign m_axi_awvalid = aw_out_valid_q;
-  assign m_axi_awid = aw_out_q.id;
-  assign m_axi_awaddr = aw_out_q.addr;
-  assign m_axi_awlen = aw_out_q.len;
-  assign m_axi_awsize = aw_out_q.size;
-  assign m_axi_awburst = aw_out_q.burst;
-  assign m_axi_awlock = aw_out_q.lock;
-  assign m_axi_awcache = aw_out_q.cache;
-  assign m_axi_awprot = aw_out_q.prot;
-  assign m_axi_awqos = aw_out_q.qos;
-  assign m_axi_awuser = aw_out_q.stream;
+  assign m_axi_awvalid = aw_out_valid;
+  assign m_axi_awid = aw_out.id;
+  assign m_axi_awaddr = aw_out.addr;
+  assign m_axi_awlen = aw_out.len;
+  assign m_axi_awsize = aw_out.size;
+  assign m_axi_awburst = aw_out.burst;
+  assign m_axi_awlock = aw_out.lock;
+  assign m_axi_awcache = aw_out.cache;
+  assign m_axi_awprot = aw_out.prot;
+  assign m_axi_awqos = aw_out.qos;
+  assign m_axi_awuser = aw_out.stream;
 
   // write data slice
   logic w_main_valid_q;
@@ -473,8 +373,8 @@ module smmu_master_port
       read_count_q <= read_count_next;
       read_total_q <= read_total_next;
       write_total_q <= write_total_next;
-      ar_credit_ok <= (read_total_q < 6'(OUTSTANDING_LIMIT)) & (ar_queue_count_q == 3'd0) & !drain_start & !drain_active_q;
-      aw_credit_ok <= (write_total_q < 6'(OUTSTANDING_LIMIT)) & (aw_queue_count_q == 3'd0) & !drain_start & !drain_active_q;
+      ar_credit_ok <= (read_total_q < 6'(OUTSTANDING_LIMIT)) & ar_queue_empty & !drain_start & !drain_active_q;
+      aw_credit_ok <= (write_total_q < 6'(OUTSTANDING_LIMIT)) & aw_queue_empty & !drain_start & !drain_active_q;
     end
   end
 
