@@ -159,6 +159,80 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
+
+# on the nearest leaf the sram clock pins came 20 to 40 ps after the mean of the flip-flops they exchange data
+# with, because a leaf's late sinks hang near the macros; a pin that gains moves up to the net that drives its
+# leaf buffer, and goes back if the move did not pay
+proc data_flops {clock_pin} {
+  set inputs {}
+  set outputs {}
+  foreach edge [get_timing_edges -from $clock_pin] {
+    set pin [get_property $edge to_pin]
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set pins {}
+  if {[llength $inputs]} {
+    set pins [get_fanin -to [lsort -unique $inputs] -startpoints_only -flat]
+  }
+  if {[llength $outputs]} {
+    lappend pins {*}[get_fanout -from [lsort -unique $outputs] -endpoints_only -flat]
+  }
+  set clocks {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      dict set clocks [get_full_name $cell] [get_pins [get_full_name $cell]/CLK]
+    }
+  }
+  return [dict values $clocks]
+}
+
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc sta_pin {term} {
+  return [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+}
+
+foreach {term net} $sram_clocks {
+  set clock_pin [sta_pin $term]
+  set neighbours [data_flops $clock_pin]
+  if {![llength $neighbours]} {
+    error "cts: [get_full_name $clock_pin] exchanges data with no flip-flop"
+  }
+  set target [expr {[tcl::mathop::+ {*}[lmap pin $neighbours {late_arrival $pin}]] / [llength $neighbours]}]
+  set before [expr {[late_arrival $clock_pin] - $target}]
+
+  set leaf [$term getNet]
+  set parent NULL
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set parent [[[$driver getInst] findITerm A] getNet]
+      set gain [expr {[late_arrival [sta_pin $driver]] - [late_arrival [sta_pin [[$driver getInst] findITerm A]]]}]
+    }
+  }
+  set after $before
+  if {$parent ne "NULL" && abs($before - $gain) < abs($before)} {
+    $term disconnect
+    $term connect $parent
+    estimate_parasitics -placement
+    set after [expr {[late_arrival $clock_pin] - $target}]
+    if {abs($after) >= abs($before)} {
+      $term disconnect
+      $term connect $leaf
+      estimate_parasitics -placement
+      set after $before
+    }
+  }
+  puts [format "cts: %s on %s, %+.1f ps from the mean of %d flip-flops before, %+.1f ps after" \
+    [get_full_name $clock_pin] [[$term getNet] getName] $before [llength $neighbours] $after]
+}
+
 report_clock_skew -setup
 report_clock_skew -hold
 
