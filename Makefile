@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/knitting_smmu.toml
 BUILD := build
 
-.PHONY: all ci check-lock check-function xprop xprop-fails
+.PHONY: all ci check-lock check-function xprop xprop-fails signoff handoff
 
 all: place
 
@@ -11,6 +11,7 @@ include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/skew.mk
 
 
 check-lock:
@@ -39,3 +40,13 @@ xprop: $(XPROP_DIR)/xprop.vvp
 xprop-fails: $(XPROP_DIR)/xprop.vvp
 	! vvp -n $< +no_reset > $(XPROP_DIR)/no_reset.log 2>&1
 	grep -q "0 passed, 1 failed" $(XPROP_DIR)/no_reset.log
+
+# every result from a clean checkout to GDS, the project's own scripts on the final database, then every check
+# of signoff; each own script runs beside the bad input it must refuse
+signoff: views scan-shift scan-shift-fails clock-skew clock-skew-fails slvt-share-final slvt-share-fails \
+		xprop xprop-fails check-floorplan check-floorplan-fails check-constrained-fails
+	signoff run $(CONFIG) -j 4
+
+# the block's views for the next level: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and SDC
+handoff: views
+	ls -l $(STAGE)/views

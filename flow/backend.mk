@@ -1,8 +1,8 @@
 # the router's result depends on the thread count, so every back-end stage runs at this one
-BACKEND_THREADS := 4
+BACKEND_THREADS := 8
 BACKEND := cd $(PROJECT) && STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
 
-.PHONY: cts route finish gds scan-shift scan-shift-fails scan-shift-placed
+.PHONY: cts route eco finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed
 
 $(STAGE)/4_cts.odb: $(STAGE)/3_3_detail_place.odb flow/cts.tcl flow/corners.tcl constraints/func.sdc
 	$(call stage,$(BACKEND) -log $(STAGE)/4_cts.log flow/cts.tcl)
@@ -10,7 +10,11 @@ $(STAGE)/4_cts.odb: $(STAGE)/3_3_detail_place.odb flow/cts.tcl flow/corners.tcl 
 $(STAGE)/5_2_route.odb: $(STAGE)/4_cts.odb flow/route.tcl flow/corners.tcl constraints/func.sdc
 	$(call stage,$(BACKEND) -log $(STAGE)/5_route.log flow/route.tcl)
 
-$(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/5_2_route.odb flow/finish.tcl
+# repair on extracted parasitics, with only the new and changed cells' nets rerouted
+$(STAGE)/5_3_eco.odb: $(STAGE)/5_2_route.odb flow/eco.tcl flow/corners.tcl constraints/func.sdc
+	$(call stage,$(BACKEND) -log $(STAGE)/5_3_eco.log flow/eco.tcl)
+
+$(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/5_3_eco.odb flow/finish.tcl
 	$(call stage,$(BACKEND) -log $(STAGE)/6_finish.log flow/finish.tcl)
 
 $(STAGE)/6_final.gds: $(STAGE)/6_final.def flow/stream_gds.py
@@ -20,6 +24,8 @@ $(STAGE)/6_final.gds: $(STAGE)/6_final.def flow/stream_gds.py
 cts: $(STAGE)/4_cts.odb
 
 route: $(STAGE)/5_2_route.odb
+
+eco: $(STAGE)/5_3_eco.odb
 
 finish: $(STAGE)/6_final.odb
 
@@ -40,3 +46,20 @@ $(STAGE)/3_3_detail_place.v: $(STAGE)/3_3_detail_place.odb flow/placed_netlist.t
 
 scan-shift-placed: $(STAGE)/3_3_detail_place.v
 	scripts/scan_shift $(STAGE)/3_3_detail_place.v $(STAGE)/scan_shift_placed
+
+# hand-off views, one corner a session, since with both loaded the fast model gets slow delays
+views: $(STAGE)/6_final.odb $(STAGE)/6_final.v $(STAGE)/6_final.gds flow/views.tcl
+	cd $(PROJECT) && CORNERS=slow STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS) \
+		-log $(STAGE)/views_slow.log flow/views.tcl
+	cd $(PROJECT) && CORNERS=fast STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS) \
+		-log $(STAGE)/views_fast.log flow/views.tcl
+	cp $(STAGE)/6_final.v $(STAGE)/views/knitting_smmu.v
+	cp $(STAGE)/6_final.gds $(STAGE)/views/knitting_smmu.gds
+
+# trial repair of the globally routed database against the B0 period of 1.111 ns; writes no database
+$(STAGE)/b0_func.sdc: constraints/func.sdc
+	sed 's/-period 1156 /-period 1111 /' $< > $@
+	grep -q -- '-period 1111 ' $@
+
+b0-trial: $(STAGE)/5_2_route.odb $(STAGE)/b0_func.sdc eco/b0_trial.tcl
+	cd $(PROJECT) && B0_SDC=$(STAGE)/b0_func.sdc $(BACKEND) -log $(STAGE)/b0_trial.log eco/b0_trial.tcl

@@ -22,7 +22,7 @@ OPENROAD := cd $(PROJECT) && NUM_WALKERS=$(NUM_WALKERS) THREADS=$(THREADS) STAGE
 # a stage reruns only when the content of its inputs changed
 stage = if scripts/inputs_digest check $@ $^; then touch $@; else $(1) && scripts/inputs_digest record $@ $^; fi
 
-.PHONY: synth floorplan place flow-ci signoff-early check-floorplan check-floorplan-fails check-constrained-fails slvt-share slvt-share-fails
+.PHONY: synth floorplan place flow-ci signoff-early check-floorplan check-floorplan-fails check-constrained-fails slvt-share slvt-share-fails slvt-share-final
 
 synth: $(SYNTH_DIR)/1_synth.odb
 
@@ -91,3 +91,6 @@ slvt-share: $(STAGE)/3_3_detail_place.odb
 
 slvt-share-fails:
 	! scripts/slvt_share tests/cases/slvt_heavy.def 28
+
+slvt-share-final: $(STAGE)/6_final.def
+	scripts/slvt_share $(STAGE)/6_final.def 28

@@ -39,6 +39,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched by location after placement"
 
+[[retimed]]
+registers = ["u_regs.warm", "u_regs.target", "u_lookup.prev_id_q", "u_lookup.s3_next_plus_two_q[0]", "u_master_port.counted_valid_q", "u_master_port.read_total_q", "u_lookup.completion_fault_word[4]", "u_lookup.completion_fault_word[5]", "u_lookup.fault_fifo_q[40]", "u_lookup.fault_fifo_q[41]", "u_lookup.fault_fifo_q[88]", "u_lookup.fault_fifo_q[89]", "u_walk_cache.op_entry_q[0]"]
+reason = "synthesis merges registers that always hold equal values, within a module or across modules (u_regs.warm[0] with the walk master's rready_q, bit 0 of s3_next_plus_two_q with bit 0 of s3_next_q), re-encodes the outstanding-read count, drops bits that only ever load one value, and leaves the register bridge's decoded target without its name, so these RTL registers have no partner of their name in the netlist"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.bridge_req"]
