@@ -537,10 +537,15 @@ Clocking
 --------
 
 ``aclk`` has one tree. The SRAM clock pins are balanced against the flip-flops near them, clock wires are
-estimated on M5, and the trunks use a double-width, double-spacing rule. Insertion delay is planned at about
+estimated on M5, and the trunks use a double-spacing rule. Insertion delay is planned at about
 300 ps, and skew between the port registers is held under 30 ps because the port budgets are counted from their
 mean arrival. Clock gates in the RTL are one per walk engine (enabled by reset, start or busy), one per stream map
 register word (64 in all) and one for the context control registers. ``pclk`` has its own small tree for the APB island.
+
+The trunks keep the default width, because the kit's width tables (18, 90 and 162 nm on M2 and M3, 24, 120 and
+216 nm on M4 and M5) have no double width. With double-width trunks, detailed route still had about 3,000
+rect-only markers on M2 to M5 after its second pass, most on the clock layers (run a0-route-3); the markers were
+not traced net by net.
 
 The crossing between the two clocks is the APB bridge handshake. Its req, ack and busy signals each pass a
 two-stage ``smmu_sync``. The payload in either direction is stable for the whole time the signal that announces it

@@ -107,8 +107,36 @@ asks for at least 2), an accepted address taking a slot reserved for another use
 APB timing unchanged, a by-VMID invalidation under full hit traffic takes 1,629 cycles instead of 1,387), and a
 waiting head that keeps replaying instead of sleeping (lookup slots only).
 
-Not yet run: the scan shift simulation through every chain and the testbench on netlists, because the flow has
-not yet produced a routed database.
+Signoff's ``rtl`` check compares the netlist with the RTL register by register. Synthesis merges registers that
+always hold equal values, also across modules (``u_regs.warm[0]`` with the walk master's ``rready_q``), drops
+bits that only ever load one value, and re-encodes the outstanding-read count, so those RTL registers have no
+partner in the netlist and are listed under ``[[retimed]]``. What they feed then rests on 20,000 random cycles
+instead of a proof (1,958 of 33,819 compare points on the netlist of run a0-route-3), and the random cycles never
+change about a thousand register-file bits behind them (``u_regs.cmd_context`` and others), which the bench
+covers instead. Synthesis keeps the RTL's state encodings (``-nofsm``), because the register bridge's state,
+recoded to one-hot, left 1,943 registers unmatched.
+
+The project's own layout scripts each run beside a bad input that they must refuse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Measures
+     - Bad input
+   * - ``make scan-shift``
+     - a pattern shifted through all 16 chains of the final netlist (Icarus)
+     - one chain link cut (``make scan-shift-fails``)
+   * - ``make clock-skew``
+     - each SRAM clock pin against the mean arrival of the flip-flops it exchanges data with, 30 ps at most at
+       both corners, and the insertion delay at the port registers, on extracted parasitics
+     - one TLB way clocked from the port ahead of the tree (``make clock-skew-fails``)
+   * - ``make check-floorplan``
+     - utilization at the floorplan, outline, macro and pin placement, scan chain lengths
+     - tests/cases/bad_floorplan.def
+   * - ``make slvt-share-final``
+     - SLVT share of the placed standard cells, 28% at most
+     - tests/cases/slvt_heavy.def
 
 Protocol models
 ---------------

@@ -1,12 +1,18 @@
-# a trial only: the globally routed A0 database repaired against the B0 period, to show how far B0 is
-read_db $::env(STAGE_DIR)/5_1_grt.odb
+# a trial only: the routed A0 database repaired against the B0 period, to show how far B0 is
+read_db $::env(STAGE_DIR)/5_2_route.odb
 set block [ord::get_db_block]
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(B0_SDC)
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-estimate_parasitics -global_routing
+
+# extracted parasitics; the kit has one rule set, which serves both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/b0_trial.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(STAGE_DIR)/b0_trial.spef
+}
 
 proc report_corners {stage} {
   foreach corner {slow fast} {
@@ -26,8 +32,7 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup
 repair_timing -hold -hold_margin 10
-estimate_parasitics -global_routing
-report_corners "after repair"
+report_corners "after repair, repaired nets estimated"
 
 set touched 0
 foreach inst [$block getInsts] {

@@ -2,19 +2,23 @@
 BACKEND_THREADS := 8
 BACKEND := cd $(PROJECT) && STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
 
-.PHONY: cts route eco finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed
+.PHONY: cts global-route route eco finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed
 
 $(STAGE)/4_cts.odb: $(STAGE)/3_3_detail_place.odb flow/cts.tcl flow/corners.tcl constraints/func.sdc
 	$(call stage,$(BACKEND) -log $(STAGE)/4_cts.log flow/cts.tcl)
 
-$(STAGE)/5_2_route.odb: $(STAGE)/4_cts.odb flow/route.tcl flow/corners.tcl constraints/func.sdc
-	$(call stage,$(BACKEND) -log $(STAGE)/5_route.log flow/route.tcl)
+$(STAGE)/5_1_grt.odb: $(STAGE)/4_cts.odb flow/global_route.tcl flow/corners.tcl constraints/func.sdc
+	$(call stage,$(BACKEND) -log $(STAGE)/5_1_grt.log flow/global_route.tcl)
 
-# repair on extracted parasitics, with only the new and changed cells' nets rerouted
+$(STAGE)/5_2_route.odb: $(STAGE)/5_1_grt.odb flow/detail_route.tcl
+	$(call stage,$(BACKEND) -log $(STAGE)/5_2_route.log flow/detail_route.tcl)
+
+# repair on extracted parasitics, with only the new and changed cells' nets rerouted; not yet in the
+# path to the final database, since it has not run on a routed design
 $(STAGE)/5_3_eco.odb: $(STAGE)/5_2_route.odb flow/eco.tcl flow/corners.tcl constraints/func.sdc
 	$(call stage,$(BACKEND) -log $(STAGE)/5_3_eco.log flow/eco.tcl)
 
-$(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/5_3_eco.odb flow/finish.tcl
+$(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/5_2_route.odb flow/finish.tcl
 	$(call stage,$(BACKEND) -log $(STAGE)/6_finish.log flow/finish.tcl)
 
 $(STAGE)/6_final.gds: $(STAGE)/6_final.def flow/stream_gds.py
@@ -22,6 +26,8 @@ $(STAGE)/6_final.gds: $(STAGE)/6_final.def flow/stream_gds.py
 		2>&1 | tee $(STAGE)/6_gds.log; exit $${PIPESTATUS[0]}
 
 cts: $(STAGE)/4_cts.odb
+
+global-route: $(STAGE)/5_1_grt.odb
 
 route: $(STAGE)/5_2_route.odb
 

@@ -59,8 +59,9 @@ puts "cts: [expr {[llength $sram_clocks] / 2}] sram clock pins held off the tree
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# trunks get double width and spacing; a trunk net drives only clock buffers
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# trunks get double spacing only, since the kit's width tables have no double width; a trunk net drives only
+# clock buffers
+create_ndr -name clock_trunk -spacing {*2}
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -82,7 +83,7 @@ foreach net [$block getNets] {
     incr trunks
   }
 }
-puts "cts: $trunks trunk nets on the double rule"
+puts "cts: $trunks trunk nets on the double-spacing rule"
 
 # each sram clock pin joins the leaf net of the nearest flip-flop that hangs on the same net without a clock gate
 proc leaf_root {net} {

@@ -71,8 +71,10 @@ threads on this database::
 met it on global-route parasitics, 0.04% of the instances against the 3% that the B0 ECO may
 touch. This is an estimate before detailed routing and extraction, not a B0 sign-off.
 
-Not checked here
-----------------
+Stopped
+-------
 
-Detailed route, extraction and the sign-off run follow in this record's next section once they
-have run.
+Detailed route ran for 1 hour 25 minutes and ended its first pass with 27,390 violations. It
+was then killed by the kernel's out-of-memory handler (25.9 GB resident), because the detailed
+route of a0-route-3 had started beside it on the same 47 GB machine. Nothing routed is claimed
+for this run. Detailed route needs about 25 GB here, so only one runs at a time.

@@ -79,3 +79,33 @@ are estimated from placement. Area is the standard-cell area without macros.
      - not run
      - 9,586 after the tree
      - a0_route_1.rst
+   * - a0-route-2
+     - 8c44435 (Yosys recoding state machines)
+     - detailed route, first pass (stopped by the out-of-memory handler)
+     - +0.005 at global route after repair (+0.018 placed)
+     - 0
+     - +0.009 fast at global route, 2,945 hold buffers after the tree
+     - 0
+     - 27,390 markers after the first pass
+     - 17,991 after the tree
+     - a0_route_2.rst
+   * - b0-trial-1
+     - 8c44435, database of a0-route-2
+     - global route, repaired at 1.111 ns
+     - +0.000 at 1.111 ns (-0.040 before repair), 28 cells changed
+     - 0 (-4.49 before repair)
+     - +0.010 fast
+     - not run
+     - not run
+     - not measured
+     - a0_route_2.rst
+   * - a0-route-3
+     - 8c44435, frozen RTL, synthesis with -nofsm
+     - detailed route, third pass (stopped, not converging)
+     - -0.005 at global route after repair (+0.065 placed)
+     - -0.009 at global route
+     - +0.005 fast at global route, 2,753 hold buffers after the tree
+     - 0
+     - 6,273 markers after the second pass, 5,594 during the third
+     - 17,392 placed
+     - a0_route_3.rst

@@ -53,16 +53,3 @@ set violations [check_antennas -report_file $::env(STAGE_DIR)/5_1_antennas.rpt]
 if {$violations} {
   error "route: $violations antenna violations after global route, and the kit has no diode cell"
 }
-
-# detailed route at the pinned thread count, so that a rerun gives the same wires
-detailed_route -output_drc $::env(STAGE_DIR)/5_2_route_drc.rpt \
-  -output_maze $::env(STAGE_DIR)/5_2_maze.log \
-  -droute_end_iter 64 \
-  -verbose 1
-
-set violations [check_antennas -report_file $::env(STAGE_DIR)/5_2_antennas.rpt]
-if {$violations} {
-  error "route: $violations antenna violations after detailed route"
-}
-
-write_db $::env(STAGE_DIR)/5_2_route.odb

@@ -11,18 +11,29 @@ answered with SLVERR. Software programs it over APB4 on its own clock. The block
 in ASAP7 as one flat level, `knitting_smmu`, with 12 SRAM macros, for 865 MHz (A0) and
 900 MHz by timing ECO (B0).
 
-![placed A0 database, run a0-place-2](runs/a0_place_2.png)
+![placed A0 database of the frozen RTL, run a0-route-3](runs/a0_route_3_placed.png)
 
-The design is **not signed off**. It has been taken through clock tree and global route;
-detailed routing, GDS and a full sign-off run are still open.
+The design is **not signed off**. The RTL is frozen at commit 8c44435 (see below). The frozen
+netlist has been taken through clock tree and global route; no detailed route of it has
+finished yet (runs/a0_route_3.rst), so no whole signoff run exists, and every routed sign-off
+item is open in `signoff/pending`.
+
+RTL freeze
+----------
+
+The RTL and the netlist it gives are frozen at commit 8c44435. Later RTL changes need a reason
+from a report, a review finding or a failing test. Synthesis runs with the flow of commit
+9883b7e. At 56% starting utilization the frozen netlist gives a die of 152.928 x 202.500 um
+(30,968 um2) around a core of 148.608 x 198.180 um (run a0-route-3). The plan asks for a B0
+trial on the detailed-routed A0 database before the freeze; that trial has not run, and the
+freeze rests on the trial at global route, which met 1.111 ns by changing 28 of 71,761 cells
+(run a0-route-2).
 
 Targets and results
 -------------------
 
-Each figure names the run that made it. Unless its row says otherwise, a figure is of the RTL
-of commit 001c386 (the RTL has not changed since); the bench figures use the bench of commit 367f056, and the placement
-figures the flow of commit a1334d2. Figures that rest on the typical-only SRAM views are
-estimates.
+Each figure names the run that made it. The RTL of every figure below is that of commit
+8c44435. Figures that rest on the typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,54 +41,59 @@ estimates.
 | hit latency | at most 6 cycles | 6 | bench `workload` |
 | bench runs | all pass | 11 of 11 | signoff `--only lock,design,bench` |
 | line and branch coverage | 90% | 99.3% lines, 99.0% branches | signoff `--only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 20 of 20 | signoff `--only mutants` |
-| cells | about 50,000 | 56,397 logic cells at NUM_WALKERS 6, about 13% over | runs/a0_place_2.rst, sizing in runs/a0_sizing.rst |
-| aclk period, A0 | 1.156 ns | +0.001 ns at global route after repair (+0.042 ns at placement, ideal clock) | runs/a0_route_1.rst |
-| aclk period, B0 | 1.111 ns | about 44 ps short at global route; the trial ECO needs a routed A0 database | runs/a0_route_1.rst |
-| utilization at floorplan | 56% | 56.0% (58.5% after placement) | runs/a0_place_2.rst |
-| outline | 4:3, west and east long | die 153.31 x 203.04 um, core 148.99 x 198.72 um (1.334) | runs/a0_place_2.rst |
-| SLVT share | at most 28% (20% planned in A0) | 9.2% of placed standard cells (scripts/slvt_share) | run a0-place-3 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), control 20 of 20 | signoff `--only mutants` |
+| cells | about 50,000 | 56,090 logic cells at NUM_WALKERS 6, about 12% over | runs/a0_route_3.rst, sizing in runs/a0_sizing.rst |
+| aclk period, A0 | 1.156 ns | 4.8 ps short at global route after repair (+65.3 ps placed, ideal clock); not yet extracted | runs/a0_route_3.rst |
+| aclk period, B0 | 1.111 ns | trial repair at global route: met with 28 of 71,761 cells changed | runs/a0_route_2.rst |
+| hold | clean at both corners | +4.95 ps fast corner at global route, after 2,753 hold buffers at the tree and 610 at global route | runs/a0_route_3.rst |
+| utilization at floorplan | 56% | 56.0% | runs/a0_route_3.rst |
+| outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | runs/a0_route_3.rst |
+| SLVT share | at most 28% (20% planned in A0) | 8.2% of placed standard cells (scripts/slvt_share) | runs/a0_route_3.rst |
 | static IR drop | 3% per rail | not run by signoff (no routed database) | |
-| hold | clean | +0.010 ns fast corner at global route, after 2,657 hold buffers | runs/a0_route_1.rst |
-| global route overflow | none | 0 on M2 to M7 (M3 at 47%) | runs/a0_route_1.rst |
-| setup and hold after extraction, DRC, LVS, antennas, power | clean | not run (no detailed route yet) | |
-| scan | 16 chains | 16 chains (15 of 695 or 696 aclk flip-flops, 1 of 91 pclk), each shifts in simulation | runs/a0_place_3.rst |
+| DRC, LVS, antennas | clean | not run (no routed database); no antenna violation at global route | runs/a0_route_3.rst |
+| scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk) | runs/a0_route_3.rst |
+| SRAM clock pins | balanced against their flip-flops (30 ps) | -17.5 to +30.9 ps after the tree, estimated by flow/cts.tcl; `make clock-skew` not yet run on a final database | runs/a0_route_3.rst |
 
 What is closed
 --------------
 
 - Specification, interface, integration notes, review table and verification notes (doc/).
 - Murphi models of the order and replay rules (`make model`, outside CI).
-- Full RTL and the self-checking bench with its reference model: every run passes on the RTL.
+- Full RTL, frozen, and the self-checking bench with its reference model: every run passes.
 - Constraints for `func` and `shift`, synthesis, floorplan, macro and pin placement, taps,
-  power grid to M9, scan flip-flop swap and stitching, global and detailed placement, all as
-  the project's own Tcl stages.
-- The early sign-off run (lock, tap placement, SDC, constraints, exceptions) passes on the
-  placed database.
-- Scan: 16 chains stitched by location, every chain shifts in simulation of the placed
-  netlist, and the four-state reset check, the floorplan check and the SLVT-share check pass.
-- Clock tree and global route with no overflow and met timing at both corners (run a0-route-1).
+  power grid to M9, scan flip-flop swap and stitching, placement, clock tree and global route,
+  all as the project's own Tcl stages (flow/). Detailed route, fill, GDS, the hand-off views
+  and the repair stage on extracted parasitics exist as stages but have not yet run to the end
+  on this design.
+- On the placed netlist of the frozen RTL, signoff's equiv, structure, crossings, macros and
+  grid checks pass, and rtl passes on its floorplan netlist; gatesim passed on the placed
+  netlist of run a0-route-2, whose RTL is the same.
+- Coverage is in CI through signoff's function checks.
 
 What is open
 ------------
 
 Every open sign-off item is listed in `signoff/pending` with its reason. The main ones:
 
-- Detailed routing, fill, GDS and the hand-off views. The stages exist in flow/backend.mk and
-  have taken the design through clock tree and global route (run a0-route-1), but no routed
-  database exists, so every routed check is open: slack at both corners in both modes, clocks,
-  electrical, power, IR drop, DRC, LVS, antennas, equivalence and gate-level simulation.
-- Clock skew: the tree builder reports about 200 ps between the clock gates' pins and the
-  latest flip-flops, and the SRAM clock pins arrive about 350 ps after the root; the port-register
-  skew bound of 30 ps is not yet measured.
-- Timing margin: 1 ps at 1.156 ns at global route, and about 44 ps short of the B0 period.
-  The two worst placed paths in the lookup are the RTL changes to make before freeze, and the
-  B0 trial ECO at 1.111 ns must close before A0 is frozen. RTL freeze has not been declared,
-  and the die area is not yet locked.
-- Clean-up before freeze: the downstream port repeats its AR and AW issue-queue logic, and
-  the bench repeats its AR and AW drivers.
-- Hold in `shift` from `scan_in` to each chain's first flip-flop is not yet repaired.
+- Detailed route of the frozen netlist. Two runs did not finish: one was killed for memory
+  beside another (a0-route-2), and one stopped converging at about 5,600 markers with
+  rect-only markers on the clock layers (a0-route-3). The clock trunks now keep the default
+  width with double spacing, and run a0-route-4 repeats the tree and both routes. Until a
+  routed database exists, every routed check is open: slack at both corners in both modes,
+  clocks, electrical, power, IR drop, DRC, LVS, antennas, and the whole signoff run.
+- Timing: 4.8 ps of setup short at 1.156 ns on global-route parasitics after repair
+  (a0-route-3). The repair stage on extracted parasitics (flow/eco.tcl, `make eco`) is written
+  but has not run on a routed database, so the final database is filled straight from
+  detailed route.
+- B0: on global-route parasitics of a0-route-2 the repair met 1.111 ns by changing 28 of
+  71,761 cells, against the 3% allowed. The trial on the detailed-routed database, with
+  extracted parasitics (`make b0-trial`), has not run.
+- Hold in `shift` from `scan_in` to each chain's first flip-flop is repaired only through the
+  functional-mode hold repair, and is not yet judged by signoff.
+- The bench repeats its AR and AW drivers.
 - Three mutants survive, each changing nothing the specification bounds (doc/verification.rst).
+- The rtl check rests on random cycles for 1,958 of 33,819 compare points, behind registers
+  that synthesis merged (doc/verification.rst).
 
 There is one level, so the flat-timing script across a hierarchy that the statement of work
 asks for has nothing to do here.
@@ -101,7 +117,13 @@ it must refuse.
 | `make bench` | every bench run on the RTL, with its figures |
 | `make model` | both Murphi models (about five minutes) |
 | `make place` | synthesis to detailed placement under build/flow/ |
-| `make cts route finish gds` | the back-end stages (not yet run to the end on this design) |
+| `make cts global-route route finish gds` | the back-end stages (detailed route not yet finished on this design) |
+| `make eco` | repair on extracted parasitics of the routed database (not yet run) |
+| `make b0-trial` | repair of the routed database against the B0 period, without writing it |
+| `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC of the final database |
+| `make signoff` | every result to GDS, the own scripts beside their bad inputs, then `signoff run` |
+| `make clock-skew`, `make clock-skew-fails` | SRAM clock pins against their flip-flops, and the script refusing a mis-clocked SRAM |
+| `make scan-shift`, `make scan-shift-fails` | a pattern through all 16 chains of the final netlist, and a cut chain refused |
 | `make scan-shift-placed` | shift a pattern through all 16 chains of the placed netlist |
 | `make xprop` | four-state simulation: no control output unknown after reset |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
