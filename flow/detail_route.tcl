@@ -1,8 +1,8 @@
 read_db $::env(STAGE_DIR)/5_1_grt.odb
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # detailed route at the pinned thread count, so that a rerun gives the same wires
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $::env(STAGE_DIR)/5_2_route_drc.rpt \
+detailed_route -output_drc $::env(STAGE_DIR)/5_2_route_drc.rpt \
   -output_maze $::env(STAGE_DIR)/5_2_maze.log \
   -droute_end_iter 64 \
   -verbose 1
