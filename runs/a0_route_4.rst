@@ -1,0 +1,50 @@
+a0-route-4: clock trunks at the default width
+=============================================
+
+The clock tree, global route and detailed route of a0-route-3 repeated on its placed database
+(RTL of commit 8c44435), with the trunks on a double-spacing rule at the default width
+(flow of commit 3bb2923, detailed-route layers set as in commit 4b7a205). The first attempt
+of the tree stopped with a Tcl parse error, because its script was edited while it ran; the
+stage was started again with the script unchanged from then on.
+
+Tree
+----
+
+This tree came out worse than that of a0-route-3 on the same placement, although only the
+rule given to the trunks after the tree differs. One leaf reached ``u_lookup.s3_next_q`` 502 ps
+after the root, against 281 ps for the earliest launching flip-flop of a hold path::
+
+    Clock aclk
+     280.58 source latency u_lookup.next_ticket_q[327]$_SDFFE_PN0P_/CLK ^
+    -502.06 target latency u_lookup.s3_next_q[3]$_DFF_P_/CLK ^
+    -263.33 hold skew
+
+The fast corner was 138 ps short of hold before repair, and repair took 4,263 hold buffers
+(2,753 in a0-route-3), which raised the placed cell area to 18,102 um2 (61%). After it, setup
+met by 11.2 ps at the slow corner and hold by 8.6 ps at the fast corner.
+
+Three stall-queue clock pins stayed more than 30 ps after the mean of their flip-flops after
+flow/cts.tcl moved them (estimated, slow corner)::
+
+    u_stall_queue.g_bank[0].u_low.u_macro/rclk     +65.8 on its leaf, +44.7 after the move
+    u_stall_queue.g_bank[1].u_high.u_macro/wclk   +122.7 on its leaf, +43.0 after the move
+    u_stall_queue.g_bank[1].u_high.u_macro/rclk   +140.9 on its leaf, +66.0 after the move
+
+The cause of the late leaf and of the run-to-run difference was not found in this session.
+
+Global route
+------------
+
+No overflow (M2 39.6%, M3 48.6%, 674,111 um). Before repair the slow corner was 62.9 ps short
+of setup and 41.0 ps short of hold, and the fast corner 49.9 ps short of hold. Repair added
+1,269 cells and left::
+
+    route: global route after repair, slow corner, setup      aclk   -8.84
+    route: global route after repair, slow corner, hold       aclk   12.43
+    route: global route after repair, fast corner, hold       aclk  -22.76
+    tns max -27.40
+    tns min -58.56
+
+check_antennas found nothing. Detailed route was started on this database; its first start
+stopped at once on DRT-0509 (``-bottom_routing_layer`` is refused; commit 4b7a205 sets the
+layers with ``set_routing_layers``).
