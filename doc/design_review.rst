@@ -138,8 +138,9 @@ result yet.
      - serious
      - RTL timing is judged against 1.111 ns, and a trial ECO must close 1.111 ns on the routed A0 database within
        the 3% instance and 28% SLVT limits before A0 is frozen.
-     - the B0 trial ECO, planned (no routed A0 database yet). At placement with an ideal clock the worst path is
-       about 3.5 ps short of 1.111 ns (run a0-place-2)
+     - eco/b0_trial.tcl (``make b0-trial``). On the global-route parasitics of run a0-route-2 it met 1.111 ns by
+       changing 28 of 71,761 cells (22 Vt swaps). The trial on a detailed-routed database with extracted
+       parasitics has not run, because no detailed route of the frozen netlist has finished
    * - DR-16
      - A ``presetn`` pulse during a register write resets the request payload in the ``pclk`` half while the
        ``aclk`` half is still taking it, and the register receives a mix of zeros and the written value.

@@ -57,9 +57,10 @@ cells added), and fast-corner hold 8.8 ps positive.
 B0 trial
 --------
 
-eco/b0_trial.tcl (``make b0-trial``) reads the globally routed database, applies the SDC with
-the B0 period of 1.111 ns and repairs it, without writing a database. It was run at four
-threads on this database::
+eco/b0_trial.tcl as of commit 9883b7e read the globally routed database with global-route
+parasitics, applied the SDC with the B0 period of 1.111 ns and repaired it, without writing a
+database. It was run at four threads on this database (the script now reads the detailed-routed
+database with extracted parasitics instead)::
 
     b0 trial: before repair, slow corner, setup      aclk  -40.00
     tns max -4491.79
