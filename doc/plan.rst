@@ -543,9 +543,8 @@ mean arrival. Clock gates in the RTL are one per walk engine (enabled by reset, 
 register word (64 in all) and one for the context control registers. ``pclk`` has its own small tree for the APB island.
 
 The trunks keep the default width, because the kit's width tables (18, 90 and 162 nm on M2 and M3, 24, 120 and
-216 nm on M4 and M5) have no double width. With double-width trunks, detailed route still had about 3,000
-rect-only markers on M2 to M5 after its second pass, most on the clock layers (run a0-route-3); the markers were
-not traced net by net.
+216 nm on M4 and M5) have no double width. Detailed route leaves about 3,000 to 4,000 rect-only markers on M2
+to M5 either way (runs a0-route-3 and a0-route-4), so their cause is still open.
 
 The crossing between the two clocks is the APB bridge handshake. Its req, ack and busy signals each pass a
 two-stage ``smmu_sync``. The payload in either direction is stable for the whole time the signal that announces it

@@ -57,8 +57,10 @@ minutes, so the run was stopped as not converging. The markers after the second 
 
 Rect-only markers were about half of them, and most lay on M4 and M5, the layers that carry
 the clock. The clock trunks were on a double-width rule, and the kit's width tables (18, 90
-and 162 nm on M2 and M3, 24, 120 and 216 nm on M4 and M5) have no double width. The markers
-were not traced net by net, because the router writes its marker report only at the end.
+and 162 nm on M2 and M3, 24, 120 and 216 nm on M4 and M5) have no double width, which made
+the trunks the suspect. The markers were not traced net by net, because the router writes its
+marker report only at the end. Run a0-route-4 showed the suspicion wrong: with default-width
+trunks the rect-only markers stayed.
 
 flow/cts.tcl now gives the trunks double spacing at the default width, and the route stage is
 split into global route (5_1_grt.odb) and detailed route (5_2_route.odb), so that a stopped

@@ -45,6 +45,26 @@ of setup and 41.0 ps short of hold, and the fast corner 49.9 ps short of hold. R
     tns max -27.40
     tns min -58.56
 
-check_antennas found nothing. Detailed route was started on this database; its first start
-stopped at once on DRT-0509 (``-bottom_routing_layer`` is refused; commit 4b7a205 sets the
+check_antennas found nothing. The first start of detailed route stopped at once on DRT-0509 (``-bottom_routing_layer`` is refused; commit 4b7a205 sets the
 layers with ``set_routing_layers``).
+
+Detailed route
+--------------
+
+The first pass took 46 minutes and left 22,337 markers (27,402 in a0-route-3)::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0      0    263      0    394      0     16      0
+    EOL                  0      0   1145      0    226      0    116      0     18      0      4
+    Metal Spacing       57      0    515      0   1314      0    871      0    369      0     28
+    Recheck             13      0   3822      0   2304      0    568      0    113      0     11
+    Rect Only            0      0    740      0    725      0   1651      0    771      0     21
+    Short                0      1   1696     56    536     16    267     40    191      5     59
+    eolKeepOut           0      0   7001      0    797      0    536      0     90      0     13
+
+Rect-only markers remain on M4 and M5 with the trunks at the default width, so the trunk rule
+is not their cause, and the diagnosis of a0-route-3 is withdrawn. End-of-line keep-out and
+shorts on M2 point at pin access in the dense rows. The second pass had not finished when the
+session ended, so this run gives no routed database either. The next step is to find the
+markers' nets and places in a report: a detailed route of a window of the core with a small
+iteration limit writes one in minutes.

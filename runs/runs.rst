@@ -111,11 +111,11 @@ are estimated from placement. Area is the standard-cell area without macros.
      - a0_route_3.rst
    * - a0-route-4
      - 8c44435, trunks at the default width with double spacing
-     - detailed route (running at the time of this record)
+     - detailed route, second pass (not finished)
      - -0.009 at global route after repair
      - -0.027 at global route
      - -0.023 fast at global route, 4,263 hold buffers after the tree
      - 0
-     - not yet
+     - 22,337 markers after the first pass
      - 18,102 after the tree
      - a0_route_4.rst

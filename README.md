@@ -15,7 +15,7 @@ in ASAP7 as one flat level, `knitting_smmu`, with 12 SRAM macros, for 865 MHz (A
 
 The design is **not signed off**. The RTL is frozen at commit 8c44435 (see below). The frozen
 netlist has been taken through clock tree and global route; no detailed route of it has
-finished yet (runs/a0_route_3.rst), so no whole signoff run exists, and every routed sign-off
+finished yet (runs/a0_route_3.rst, runs/a0_route_4.rst), so no whole signoff run exists, and every routed sign-off
 item is open in `signoff/pending`.
 
 RTL freeze
@@ -75,14 +75,18 @@ What is open
 
 Every open sign-off item is listed in `signoff/pending` with its reason. The main ones:
 
-- Detailed route of the frozen netlist. Two runs did not finish: one was killed for memory
-  beside another (a0-route-2), and one stopped converging at about 5,600 markers with
-  rect-only markers on the clock layers (a0-route-3). The clock trunks now keep the default
-  width with double spacing, and run a0-route-4 repeats the tree and both routes. Until a
-  routed database exists, every routed check is open: slack at both corners in both modes,
-  clocks, electrical, power, IR drop, DRC, LVS, antennas, and the whole signoff run.
+- Detailed route of the frozen netlist does not converge. One run was killed for memory
+  beside another (a0-route-2), one was stopped at about 5,600 markers after two and a half
+  passes (a0-route-3), and one had 22,337 markers after its first pass when the session ended
+  (a0-route-4). The markers are rect-only on M2 to M5, and end-of-line keep-out and shorts on
+  M2; their cause is not found. Until a routed database exists, every routed check is open:
+  slack at both corners in both modes, clocks, electrical, power, IR drop, DRC, LVS,
+  antennas, and the whole signoff run.
+- Clock tree: on the same placement the tree of a0-route-4 put one leaf 502 ps after the root
+  (281 ps for the earliest launching flip-flop) and took 4,263 hold buffers, against 2,753 in
+  a0-route-3, and three stall-queue clock pins stay 43 to 66 ps after their flip-flops.
 - Timing: 4.8 ps of setup short at 1.156 ns on global-route parasitics after repair
-  (a0-route-3). The repair stage on extracted parasitics (flow/eco.tcl, `make eco`) is written
+  (a0-route-3), 8.8 ps short and 22.8 ps short of hold at the fast corner in a0-route-4. The repair stage on extracted parasitics (flow/eco.tcl, `make eco`) is written
   but has not run on a routed database, so the final database is filled straight from
   detailed route.
 - B0: on global-route parasitics of a0-route-2 the repair met 1.111 ns by changing 28 of
