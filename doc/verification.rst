@@ -92,6 +92,14 @@ The bench prints these figures:
    * - ``miss_throughput_pct``
      - 10.5
      - ``misses`` (signoff's bench check)
+   * - ``waiting_head_hit_throughput_pct``
+     - 100.0
+     - ``workload``, hits on AR and AW while the head of context 11 waits for its ARID ticket and downstream
+       responses are held back, so nothing can wake it
+   * - ``preset_first_access_pclk_cycles``
+     - 9
+     - ``preset``, an IDR read set up in the first ``pclk`` cycle after a quiet ``presetn`` pulse (6 for a normal
+       read, at least 3 more required: two synchronizer edges and the first access held for two cycles)
 
 These figures are cycle counts from RTL simulation and do not rest on the SRAM timing views. The bench was shown
 to fail on a wrong result: with a copy of the reference model that flips PA bit 12, ``workload`` prints
@@ -100,12 +108,14 @@ to fail on a wrong result: with a copy of the reference model that flips PA bit 
 The four-state simulation of the control outputs after reset (``make xprop``, Icarus) passes: no control output
 is unknown in the 600 ``aclk`` cycles after both resets, and the same bench with no reset applied fails.
 
-Signoff's mutant check catches 27 of 30 mutants over all modules and 20 of 20 in control logic. Three survivors
-remain, each changing nothing that the specification bounds: the first stage of the ``pclk`` reset synchronizer
-without its reset (the first access after ``presetn`` takes 8 ``pclk`` cycles instead of 9, and the specification
-asks for at least 2), an accepted address taking a slot reserved for another user a cycle early (hit latency and
-APB timing unchanged, a by-VMID invalidation under full hit traffic takes 1,629 cycles instead of 1,387), and a
-waiting head that keeps replaying instead of sleeping (lookup slots only).
+Signoff's mutant check catches 29 of 30 mutants over all modules and 20 of 20 in control logic. Two former
+survivors are caught by the checks above: the first stage of the ``pclk`` reset synchronizer without its reset
+(the first access after ``presetn`` takes 8 cycles), and a waiting head of context 11 that keeps replaying (hit
+throughput falls to 80 per 100). One survivor remains: an accepted address taking a lookup slot reserved for
+another user. It delays the other user by about one cycle per request and never slows hits. A by-VMID
+invalidation under full hit traffic took 1,540 cycles with it against 787 to 1,280 without, depending on the
+traffic, but the plan's slot rules allow up to 4 cycles of wait a request (7 a set), so no bound that the plan
+states separates the two, and the bench does not invent one.
 
 Signoff's ``rtl`` check compares the netlist with the RTL register by register. Synthesis merges registers that
 always hold equal values, also across modules (``u_regs.warm[0]`` with the walk master's ``rready_q``), drops

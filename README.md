@@ -41,7 +41,7 @@ Each figure names the run that made it. The RTL of every figure below is that of
 | hit latency | at most 6 cycles | 6 | bench `workload` |
 | bench runs | all pass | 11 of 11 | signoff `--only lock,design,bench` |
 | line and branch coverage | 90% | 99.3% lines, 99.0% branches | signoff `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), control 20 of 20 | signoff `--only mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), control 20 of 20 | signoff `--only mutants` (bench of this commit) |
 | cells | about 50,000 | 56,090 logic cells at NUM_WALKERS 6, about 12% over | runs/a0_route_3.rst, sizing in runs/a0_sizing.rst |
 | aclk period, A0 | 1.156 ns | 4.8 ps short at global route after repair (+65.3 ps placed, ideal clock); not yet extracted | runs/a0_route_3.rst |
 | aclk period, B0 | 1.111 ns | trial repair at global route: met with 28 of 71,761 cells changed | runs/a0_route_2.rst |
@@ -65,9 +65,8 @@ What is closed
   all as the project's own Tcl stages (flow/). Detailed route, fill, GDS, the hand-off views
   and the repair stage on extracted parasitics exist as stages but have not yet run to the end
   on this design.
-- On the placed netlist of the frozen RTL, signoff's equiv, structure, crossings, macros and
-  grid checks pass, and rtl passes on its floorplan netlist; gatesim passed on the placed
-  netlist of run a0-route-2, whose RTL is the same.
+- On the placed netlist of the frozen RTL (run a0-route-3), signoff's equiv, gatesim,
+  structure, crossings, macros and grid checks pass, and rtl passes on its floorplan netlist.
 - Coverage is in CI through signoff's function checks.
 
 What is open
@@ -95,7 +94,7 @@ Every open sign-off item is listed in `signoff/pending` with its reason. The mai
 - Hold in `shift` from `scan_in` to each chain's first flip-flop is repaired only through the
   functional-mode hold repair, and is not yet judged by signoff.
 - The bench repeats its AR and AW drivers.
-- Three mutants survive, each changing nothing the specification bounds (doc/verification.rst).
+- One mutant survives: an address taking a slot reserved for another user, which no bound of the plan separates (doc/verification.rst).
 - The rtl check rests on random cycles for 1,958 of 33,819 compare points, behind registers
   that synthesis merged (doc/verification.rst).
 
