@@ -66,5 +66,6 @@ Rect-only markers remain on M4 and M5 with the trunks at the default width, so t
 is not their cause, and the diagnosis of a0-route-3 is withdrawn. End-of-line keep-out and
 shorts on M2 point at pin access in the dense rows. The second pass had not finished when the
 session ended, so this run gives no routed database either. The next step is to find the
-markers' nets and places in a report: a detailed route of a window of the core with a small
-iteration limit writes one in minutes.
+markers' nets and places in a report. A probe with ``-droute_end_iter 1`` on the same global
+route went on into the second pass after 47 minutes, without writing its report, and was
+stopped; a window of the core, or ``-drc_report_iter_step 1``, would give one sooner.
