@@ -162,8 +162,12 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
 # on the nearest leaf the sram clock pins came 20 to 40 ps after the mean of the flip-flops they exchange data
-# with, because a leaf's late sinks hang near the macros; a pin that gains moves up to the net that drives its
-# leaf buffer, and goes back if the move did not pay
+# with, because a leaf's late sinks hang near the macros. Each macro therefore gets a clock buffer of its own
+# beside its clock pins, fed from the leaf net of its nearest flip-flop or from one of the three nets above that
+# leaf, whichever brings its pins nearest that mean while delaying the net's other loads by 5 ps at most; the
+# buffer stays only if it does better than the leaf.
+# Hanging the pins themselves on the net above, as this stage did before, loaded that net with 25 fF a pin and
+# made every flip-flop under it about 150 ps late (run a0-route-4).
 proc data_flops {clock_pin} {
   set inputs {}
   set outputs {}
@@ -200,38 +204,131 @@ proc sta_pin {term} {
   return [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
 }
 
-foreach {term net} $sram_clocks {
-  set clock_pin [sta_pin $term]
-  set neighbours [data_flops $clock_pin]
-  if {![llength $neighbours]} {
-    error "cts: [get_full_name $clock_pin] exchanges data with no flip-flop"
+# offsets of a macro's clock pins from their targets, and the largest of them
+proc offsets {terms targets} {
+  set result {}
+  foreach term $terms {
+    lappend result [expr {[late_arrival [sta_pin $term]] - [dict get $targets $term]}]
   }
-  set target [expr {[tcl::mathop::+ {*}[lmap pin $neighbours {late_arrival $pin}]] / [llength $neighbours]}]
-  set before [expr {[late_arrival $clock_pin] - $target}]
+  return $result
+}
 
-  set leaf [$term getNet]
-  set parent NULL
-  foreach driver [$leaf getITerms] {
-    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set parent [[[$driver getInst] findITerm A] getNet]
-      set gain [expr {[late_arrival [sta_pin $driver]] - [late_arrival [sta_pin [[$driver getInst] findITerm A]]]}]
+proc worst {values} {
+  return [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]
+}
+
+# arrivals at the other loads of a net, to see what a new load costs them
+proc load_arrivals {net skip} {
+  set result {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && $term ne $skip} {
+      lappend result [late_arrival [sta_pin $term]]
     }
   }
-  set after $before
-  if {$parent ne "NULL" && abs($before - $gain) < abs($before)} {
+  return $result
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set dbu [$block getDefUnits]
+set macros {}
+foreach {term net} $sram_clocks {
+  dict lappend macros [[$term getInst] getName] $term
+}
+set index 0
+dict for {name terms} $macros {
+  set macro [[lindex $terms 0] getInst]
+  set targets {}
+  set nets {}
+  foreach term $terms {
+    set neighbours [data_flops [sta_pin $term]]
+    if {![llength $neighbours]} {
+      error "cts: $name/[[$term getMTerm] getName] exchanges data with no flip-flop"
+    }
+    dict set targets $term [expr {[tcl::mathop::+ {*}[lmap pin $neighbours {late_arrival $pin}]] / [llength $neighbours]}]
+    dict set nets $term [$term getNet]
+  }
+  set before [offsets $terms $targets]
+
+  # the leaf of the first pin and up to three nets above it
+  set leaf [[lindex $terms 0] getNet]
+  set taps [list leaf $leaf]
+  set net $leaf
+  foreach level {up1 up2 up3} {
+    set above NULL
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set above [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    if {$above eq "NULL"} {
+      break
+    }
+    lappend taps $level $above
+    set net $above
+  }
+
+  # the buffer sits just outside the macro's halo, level with its first clock pin
+  lassign [[lindex $terms 0] getAvgXY] ok pin_x pin_y
+  set box [$macro getBBox]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set x [expr {[$box xMin] - int(3.0 * $dbu)}]
+  } else {
+    set x [expr {[$box xMax] + int(1.0 * $dbu)}]
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  set out_net [odb::dbNet_create $block clknet_sram_${index}_aclk]
+  $out_net setSigType CLOCK
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $out_net
+  foreach term $terms {
     $term disconnect
-    $term connect $parent
+    $term connect $out_net
+  }
+  set input [$buffer findITerm A]
+  estimate_parasitics -placement
+
+  set best ""
+  set best_worst [worst $before]
+  set best_offsets $before
+  set tried {}
+  foreach {kind tap} $taps {
+    set others_before [load_arrivals $tap NULL]
+    $input connect $tap
     estimate_parasitics -placement
-    set after [expr {[late_arrival $clock_pin] - $target}]
-    if {abs($after) >= abs($before)} {
-      $term disconnect
-      $term connect $leaf
-      estimate_parasitics -placement
-      set after $before
+    set now [offsets $terms $targets]
+    set others_after [load_arrivals $tap $input]
+    set cost 0.0
+    foreach a $others_before b $others_after {
+      set cost [expr {max($cost, $b - $a)}]
+    }
+    $input disconnect
+    lappend tried [format "%s %+.1f ps (others %+.1f ps)" $kind [worst $now] $cost]
+    if {$cost <= 5.0 && [worst $now] < $best_worst} {
+      set best $tap
+      set best_worst [worst $now]
+      set best_offsets $now
     }
   }
-  puts [format "cts: %s on %s, %+.1f ps from the mean of %d flip-flops before, %+.1f ps after" \
-    [get_full_name $clock_pin] [[$term getNet] getName] $before [llength $neighbours] $after]
+  if {$best eq ""} {
+    foreach term $terms {
+      $term disconnect
+      $term connect [dict get $nets $term]
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    set where "its leaf"
+  } else {
+    $input connect $best
+    set where "clkbuf_sram_$index on [$best getName]"
+    incr index
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s on %s: %s ps from the mean of its data flip-flops before, %s after (tried %s)" $name $where \
+    [join [lmap value $before {format %+.1f $value}] " "] [join [lmap value [offsets $terms $targets] {format %+.1f $value}] " "] \
+    [join $tried ", "]]
 }
 
 report_clock_skew -setup
@@ -267,4 +364,7 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 report_design_area
 
+# supplies of the new buffers; done last, since the estimator stops on power nets changed between repairs
+# (EST-0104)
+global_connect
 write_db $::env(STAGE_DIR)/4_cts.odb

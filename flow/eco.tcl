@@ -5,6 +5,8 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 
 # extracted parasitics; the kit has one rule set, which serves both corners
 proc extract {name} {

@@ -69,3 +69,16 @@ session ended, so this run gives no routed database either. The next step is to 
 markers' nets and places in a report. A probe with ``-droute_end_iter 1`` on the same global
 route went on into the second pass after 47 minutes, without writing its report, and was
 stopped; a window of the core, or ``-drc_report_iter_step 1``, would give one sooner.
+
+Afterwards
+----------
+
+The cause of the late leaf was found on this run's database and is in runs/a0_route_5.rst: the
+stage's balancing step had hung four SRAM clock pins on one level-6 net. Detailed route was
+started again from this run's global route with a marker report asked for after every pass
+(``-drc_report_iter_step 1``). Its first pass took 54 minutes and again ended at 22,337
+markers, the same count as the first attempt, although the table sorted them differently
+(no rect-only row; end-of-line keep-out on M2 7,167, recheck on M2 3,750, shorts on M2
+1,675). The router wrote no report after that pass. It was stopped 19 minutes into the second
+pass, when the global route of a0-route-5 had met timing, so that detailed route runs on that
+one instead.

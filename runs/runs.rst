@@ -116,6 +116,16 @@ are estimated from placement. Area is the standard-cell area without macros.
      - -0.027 at global route
      - -0.023 fast at global route, 4,263 hold buffers after the tree
      - 0
-     - 22,337 markers after the first pass
+     - 22,337 markers after the first pass (twice)
      - 18,102 after the tree
      - a0_route_4.rst
+   * - a0-route-5
+     - 8c44435, a clock buffer for each SRAM
+     - global route; detailed route running
+     - +0.001 at global route after repair (+0.007 after the tree)
+     - 0 at global route
+     - +0.010 fast at global route, 2,981 hold buffers after the tree
+     - 0
+     - not yet
+     - 18,011 after the tree
+     - a0_route_5.rst

@@ -81,9 +81,11 @@ Every open sign-off item is listed in `signoff/pending` with its reason. The mai
   M2; their cause is not found. Until a routed database exists, every routed check is open:
   slack at both corners in both modes, clocks, electrical, power, IR drop, DRC, LVS,
   antennas, and the whole signoff run.
-- Clock tree: on the same placement the tree of a0-route-4 put one leaf 502 ps after the root
-  (281 ps for the earliest launching flip-flop) and took 4,263 hold buffers, against 2,753 in
-  a0-route-3, and three stall-queue clock pins stay 43 to 66 ps after their flip-flops.
+- Clock tree: the late leaf of a0-route-4 (502 ps, 4,263 hold buffers) came from SRAM clock
+  pins hung on a level-6 net; each SRAM now has a clock buffer of its own (run a0-route-5),
+  which put every SRAM clock pin within 21 ps of its data flip-flops (estimated before
+  routing) and took 2,981 hold buffers. Global route of a0-route-5 meets setup (+0.7 ps) and
+  hold (+9.7 ps fast) after repair; its detailed route is running.
 - Timing: 4.8 ps of setup short at 1.156 ns on global-route parasitics after repair
   (a0-route-3), 8.8 ps short and 22.8 ps short of hold at the fast corner in a0-route-4. The repair stage on extracted parasitics (flow/eco.tcl, `make eco`) is written
   but has not run on a routed database, so the final database is filled straight from
