@@ -6,12 +6,10 @@ set ::clock_tree_built 1
 read_sdc $::env(B0_SDC)
 set_propagated_clock [all_clocks]
 
-# extracted parasitics; the kit has one rule set, which serves both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/b0_trial.spef
+# parasitics extracted from the routed database by flow/extract.tcl; the kit has one rule set, which serves
+# both corners
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(STAGE_DIR)/b0_trial.spef
+  read_spef -corner $corner $::env(STAGE_DIR)/5_2_route.spef
 }
 
 proc report_corners {stage} {

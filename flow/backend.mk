@@ -13,9 +13,12 @@ $(STAGE)/5_1_grt.odb: $(STAGE)/4_cts.odb flow/global_route.tcl flow/corners.tcl 
 $(STAGE)/5_2_route.odb: $(STAGE)/5_1_grt.odb flow/detail_route.tcl
 	$(call stage,$(BACKEND) -log $(STAGE)/5_2_route.log flow/detail_route.tcl)
 
+$(STAGE)/5_2_route.spef: $(STAGE)/5_2_route.odb flow/extract.tcl
+	$(call stage,$(BACKEND) -log $(STAGE)/5_2_extract.log flow/extract.tcl)
+
 # repair on extracted parasitics, with only the new and changed cells' nets rerouted; not yet in the
 # path to the final database, since it has not run on a routed design
-$(STAGE)/5_3_eco.odb: $(STAGE)/5_2_route.odb flow/eco.tcl flow/corners.tcl constraints/func.sdc
+$(STAGE)/5_3_eco.odb: $(STAGE)/5_2_route.odb $(STAGE)/5_2_route.spef flow/eco.tcl flow/corners.tcl constraints/func.sdc
 	$(call stage,$(BACKEND) -log $(STAGE)/5_3_eco.log flow/eco.tcl)
 
 $(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/5_2_route.odb flow/finish.tcl
@@ -67,5 +70,5 @@ $(STAGE)/b0_func.sdc: constraints/func.sdc
 	sed 's/-period 1156 /-period 1111 /' $< > $@
 	grep -q -- '-period 1111 ' $@
 
-b0-trial: $(STAGE)/5_2_route.odb $(STAGE)/b0_func.sdc eco/b0_trial.tcl
+b0-trial: $(STAGE)/5_2_route.odb $(STAGE)/5_2_route.spef $(STAGE)/b0_func.sdc eco/b0_trial.tcl
 	cd $(PROJECT) && B0_SDC=$(STAGE)/b0_func.sdc $(BACKEND) -log $(STAGE)/b0_trial.log eco/b0_trial.tcl

@@ -8,13 +8,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# extracted parasitics; the kit has one rule set, which serves both corners
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $::env(STAGE_DIR)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(STAGE_DIR)/$name.spef
-  }
+# parasitics extracted from the routed database in a session of their own (flow/extract.tcl); the kit has one
+# rule set, which serves both corners
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(STAGE_DIR)/5_2_route.spef
 }
 
 proc report_corners {stage} {
@@ -28,8 +25,6 @@ proc report_corners {stage} {
   report_tns -min
 }
 
-define_process_corner -ext_model_index 0 X
-extract 5_3_routed
 report_corners "routed, before repair"
 
 # every cell as it stands, so that only new and changed cells move and only their nets are rerouted
@@ -85,5 +80,11 @@ if {$violations} {
 }
 write_db $::env(STAGE_DIR)/5_3_eco.odb
 
-extract 5_3_eco
+# the repaired database is written before this extraction, which drops the router's patches in this session
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/5_3_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(STAGE_DIR)/5_3_eco.spef
+}
 report_corners "routed, after repair"
