@@ -28,6 +28,10 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# the global router follows every change (without it, resizing a routed database crashed in its callback)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 report_corners "after repair, repaired nets estimated"

@@ -16,17 +16,20 @@ $(STAGE)/5_2_route.odb: $(STAGE)/5_1_grt.odb flow/detail_route.tcl
 $(STAGE)/5_2_route.spef: $(STAGE)/5_2_route.odb flow/extract.tcl
 	$(call stage,$(BACKEND) -log $(STAGE)/5_2_extract.log flow/extract.tcl)
 
-# repair on extracted parasitics, with only the new and changed cells' nets rerouted; not yet in the
-# path to the final database, since it has not run on a routed design
-$(STAGE)/5_3_eco.odb: $(STAGE)/5_2_route.odb $(STAGE)/5_2_route.spef flow/eco.tcl flow/corners.tcl constraints/func.sdc
+# repair on extracted parasitics, with only the new and changed cells' nets and the listed open nets rerouted
+$(STAGE)/5_3_eco.odb: $(STAGE)/5_2_route.odb $(STAGE)/5_2_route.spef flow/eco.tcl flow/corners.tcl constraints/func.sdc \
+		eco/reroute_nets.txt
 	$(call stage,$(BACKEND) -log $(STAGE)/5_3_eco.log flow/eco.tcl)
 
-$(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/5_2_route.odb flow/finish.tcl
+$(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/5_3_eco.odb flow/finish.tcl
 	$(call stage,$(BACKEND) -log $(STAGE)/6_finish.log flow/finish.tcl)
 
 $(STAGE)/6_final.gds: $(STAGE)/6_final.def flow/stream_gds.py
 	cd $(PROJECT) && $(PYTHON_EXE) flow/stream_gds.py knitting_smmu $(STAGE)/6_final.def $(STAGE)/6_final.gds \
 		2>&1 | tee $(STAGE)/6_gds.log; exit $${PIPESTATUS[0]}
+
+$(FLOW_BUILD)/final_$(VARIANT).png: $(STAGE)/6_final.def flow/image.py
+	cd $(PROJECT) && $(PYTHON_EXE) flow/image.py $(STAGE)/6_final.def $@
 
 cts: $(STAGE)/4_cts.odb
 
@@ -38,7 +41,7 @@ eco: $(STAGE)/5_3_eco.odb
 
 finish: $(STAGE)/6_final.odb
 
-gds: $(STAGE)/6_final.gds
+gds: $(STAGE)/6_final.gds $(FLOW_BUILD)/final_$(VARIANT).png
 
 # shift through every chain of the final netlist
 scan-shift: $(STAGE)/6_final.v
@@ -71,4 +74,4 @@ $(STAGE)/b0_func.sdc: constraints/func.sdc
 	grep -q -- '-period 1111 ' $@
 
 b0-trial: $(STAGE)/5_2_route.odb $(STAGE)/5_2_route.spef $(STAGE)/b0_func.sdc eco/b0_trial.tcl
-	cd $(PROJECT) && B0_SDC=$(STAGE)/b0_func.sdc $(BACKEND) -log $(STAGE)/b0_trial.log eco/b0_trial.tcl
+	export B0_SDC=$(STAGE)/b0_func.sdc && $(BACKEND) -log $(STAGE)/b0_trial.log eco/b0_trial.tcl

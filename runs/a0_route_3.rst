@@ -66,3 +66,12 @@ flow/cts.tcl now gives the trunks double spacing at the default width, and the r
 split into global route (5_1_grt.odb) and detailed route (5_2_route.odb), so that a stopped
 detailed route restarts from the saved global route. Run a0-route-4 repeats the tree and both
 routes with that change.
+
+Afterwards
+----------
+
+The stop was premature. In a0-route-5 the router's first three passes, which reroute every
+net, took 48, 60 and 32 minutes and left 21,600, 2,648 and 1,566 markers, and the passes after
+them work only around markers and were much shorter (runs/a0_route_5.rst). This run was
+stopped inside its third pass, before any such pass, so it did not show that detailed route
+fails to converge on this netlist; the record keeps its figures as measured.

@@ -78,8 +78,88 @@ No overflow (666,920 um). Repair added 158 cells (1,269 in a0-route-4)::
 
 This is the first global route of the frozen netlist that meets setup and hold at both
 corners. The tree and global route were run outside make, with make's command line and the
-committed scripts, and their databases then taken as the stage results; detailed route runs
+committed scripts, and their databases then taken as the stage results; detailed route ran
 from this global route.
+
+Detailed route
+--------------
+
+``make route`` (flow of commit 4ba844d, eight threads) converged in 2 h 39 min and five
+passes, and wrote the marker report after the second and third::
+
+    pass   minutes   markers
+       1     47.6     21,600
+       2     60.2      2,648
+       3     32.5      1,566
+       4     16.9         39
+       5      1.9          0
+
+The first three passes reroute every net and the later ones only work around markers. After
+the second pass the markers were spread over the core, densest at y = 140 to 180 um; 512 of
+2,648 touched VDD or VSS and 156 a clock net. check_antennas found nothing. Fill and the GDS
+took about a minute (``make finish gds``); the GDS has 792,213 vias in the top cell.
+
+.. image:: a0_route_5_final.png
+
+Extracted timing and the B0 trial
+---------------------------------
+
+On parasitics extracted from the routed database (flow/extract.tcl), before any repair::
+
+    eco: routed, before repair, slow corner, setup     aclk   -0.12
+    eco: routed, before repair, fast corner, hold      aclk    3.07
+
+``make b0-trial`` repaired the same database against 1.111 ns: setup went from -45.1 ps
+(TNS -2.606 ns) to +1.26 ps, with hold +10.0 ps at the fast corner, by adding or resizing 106
+of 71,242 cells (0.15%). Its repaired nets carry estimated parasitics, so the figure is a trial,
+not a sign-off of B0. The first attempt of the trial crashed in the global router's callback
+when resizing a routed database (signal 11 in GRouteDbCbk::instItermsDirty); the trial now
+starts the incremental global router first.
+
+Sign-off run on the routed database
+-----------------------------------
+
+``signoff run signoff/knitting_smmu.toml -D variant=final -j 4 --record`` on 6_final.odb and
+6_final.gds of this run (checks in the order they ended)::
+
+    PASS  lock, size, structure, design, crossings, equiv, grid, coverage, bench,
+          exceptions, constrained, sdc, macros
+    PASS  placement, antenna, power, corners, clocks, ir (each failed only because its
+          pending row had nothing left to cover, so the rows were removed)
+    OPEN  lvs          net5948 open
+    OPEN  routing      net5948 open: its wire ends 88 nm short of
+                       u_stall_queue.g_bank[0].u_low.u_macro/waddr_in[3]; no router marker
+    OPEN  parasitics   net5948 partial
+    OPEN  electrical   slew: 56 to 61 pins over 0.32 ns; worst 11.9 ns
+    OPEN  slack        setup func SS -0.12 ps (1 endpoint); hold shift SS -35.8 ps,
+                       TT -30.2 ps, FF -28.7 ps (4 to 5 endpoints, scan_in to SI)
+
+Static IR drop (signoff's ir, supplies on the seven M9 pin shapes of each net): VDD 2.04%
+(14.3 mV), VSS 1.86% (13.0 mV), against 3%. Power at the typical corner, summed from
+power/instances.tsv: 58.6 mW (internal 52.1, switching 4.9, leakage 1.7), with the SRAMs at
+what the locked limits give them.
+
+The wire of net5948 ends at a via 88 nm east of the pin; the same wire is in the database that
+detailed route wrote, so fill did not cause it, and the router's log names no open. The worst
+slews are on the two constant nets: synthesis left one TIEHI driving 269 pins (the
+asynchronous set pins of the reset synchronizers among them) and one TIELO driving 310
+(port buffers of constant outputs among them), spread over the die.
+
+The project's own scripts on this final database all passed, each beside the bad input it must
+refuse: ``make clock-skew`` (SRAM clock pins -17.6 to +21.0 ps from their data flip-flops on
+extracted parasitics, within 30 ps; port registers 271.0 to 302.8 ps at the slow corner),
+``make scan-shift`` (all 16 chains shift), ``make slvt-share-final`` (4,987 of 65,541 cells,
+7.6%), ``make views``.
+
+Repair stage
+------------
+
+flow/eco.tcl now mends what sign-off found, on the routed database with the extracted
+parasitics: it reroutes the nets listed in eco/reroute_nets.txt (net5948), gives each tie load
+a tie cell of its own (repair_tie_fanout), runs repair_design, repairs setup with 5 ps of
+margin and hold, and puts three BUFx2 in front of each chain's first scan input. Its first try
+stopped in insert_buffer (signal 11 while making up a name); names are now given. The final
+database is filled from the repaired one (5_3_eco.odb).
 
 Open
 ----

@@ -101,7 +101,7 @@ are estimated from placement. Area is the standard-cell area without macros.
      - a0_route_2.rst
    * - a0-route-3
      - 8c44435, frozen RTL, synthesis with -nofsm
-     - detailed route, third pass (stopped, not converging)
+     - detailed route, third pass (stopped; judged not converging too early, see the record)
      - -0.005 at global route after repair (+0.065 placed)
      - -0.009 at global route
      - +0.005 fast at global route, 2,753 hold buffers after the tree
@@ -121,11 +121,21 @@ are estimated from placement. Area is the standard-cell area without macros.
      - a0_route_4.rst
    * - a0-route-5
      - 8c44435, a clock buffer for each SRAM
-     - global route; detailed route running
-     - +0.001 at global route after repair (+0.007 after the tree)
-     - 0 at global route
-     - +0.010 fast at global route, 2,981 hold buffers after the tree
+     - detailed route (converged), fill, GDS, whole signoff run
+     - -0.0001 extracted, signoff func SS (+0.001 at global route after repair)
+     - -0.0001 extracted
+     - +0.003 fast extracted (func); shift -0.036 SS from scan_in; 2,981 hold buffers after the tree
      - 0
-     - not yet
+     - 0 router markers; 1 open net
      - 18,011 after the tree
+     - a0_route_5.rst
+   * - b0-trial-2
+     - 8c44435, routed database of a0-route-5
+     - extracted, repaired at 1.111 ns (not written)
+     - +0.001 at 1.111 ns (-0.045 before repair), 106 cells changed
+     - 0 (-2.61 before repair)
+     - +0.010 fast
+     - not run
+     - not run
+     - not measured
      - a0_route_5.rst

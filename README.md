@@ -11,12 +11,14 @@ answered with SLVERR. Software programs it over APB4 on its own clock. The block
 in ASAP7 as one flat level, `knitting_smmu`, with 12 SRAM macros, for 865 MHz (A0) and
 900 MHz by timing ECO (B0).
 
-![placed A0 database of the frozen RTL, run a0-route-3](runs/a0_route_3_placed.png)
+![routed A0 database of the frozen RTL, run a0-route-5](runs/a0_route_5_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 8c44435 (see below). The frozen
-netlist has been taken through clock tree and global route; no detailed route of it has
-finished yet (runs/a0_route_3.rst, runs/a0_route_4.rst), so no whole signoff run exists, and every routed sign-off
-item is open in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 8c44435 (see below). Run
+a0-route-5 took the frozen netlist to a detailed route with no router marker, fill and a GDS,
+and the first whole signoff run on it left five checks open (routing and lvs on one open net,
+parasitics, electrical, slack); `signoff/pending` lists each with its figure. The figures
+below come from the flow of commit 4ba844d unless a row says otherwise; the repair stage that
+mends the open items (flow/eco.tcl) was written after that run.
 
 RTL freeze
 ----------
@@ -25,9 +27,10 @@ The RTL and the netlist it gives are frozen at commit 8c44435. Later RTL changes
 from a report, a review finding or a failing test. Synthesis runs with the flow of commit
 9883b7e. At 56% starting utilization the frozen netlist gives a die of 152.928 x 202.500 um
 (30,968 um2) around a core of 148.608 x 198.180 um (run a0-route-3). The plan asks for a B0
-trial on the detailed-routed A0 database before the freeze; that trial has not run, and the
-freeze rests on the trial at global route, which met 1.111 ns by changing 28 of 71,761 cells
-(run a0-route-2).
+trial on the detailed-routed A0 database before the freeze. The freeze was declared on the
+trial at global route (run a0-route-2: 28 of 71,761 cells changed); the trial on the
+detailed-routed database of run a0-route-5, with extracted parasitics, then met 1.111 ns by
+adding or resizing 106 of 71,242 cells (0.15%, within the 3% allowed).
 
 Targets and results
 -------------------
@@ -43,16 +46,17 @@ Each figure names the run that made it. The RTL of every figure below is that of
 | line and branch coverage | 90% | 99.3% lines, 99.0% branches | signoff `--only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), control 20 of 20 | signoff `--only mutants` (bench of this commit) |
 | cells | about 50,000 | 56,090 logic cells at NUM_WALKERS 6, about 12% over | runs/a0_route_3.rst, sizing in runs/a0_sizing.rst |
-| aclk period, A0 | 1.156 ns | 4.8 ps short at global route after repair (+65.3 ps placed, ideal clock); not yet extracted | runs/a0_route_3.rst |
-| aclk period, B0 | 1.111 ns | trial repair at global route: met with 28 of 71,761 cells changed | runs/a0_route_2.rst |
-| hold | clean at both corners | +4.95 ps fast corner at global route, after 2,753 hold buffers at the tree and 610 at global route | runs/a0_route_3.rst |
+| aclk period, A0 | 1.156 ns | -0.12 ps at one endpoint (signoff slack, func, SS, extracted) before the repair stage | runs/a0_route_5.rst |
+| aclk period, B0 | 1.111 ns | trial repair of the routed database: met (+1.26 ps) with 106 of 71,242 cells changed | runs/a0_route_5.rst |
+| hold | clean at both corners | func: clean (+3.07 ps fast, extracted); shift: -35.8 ps at SS on 4 to 5 paths from scan_in | runs/a0_route_5.rst |
 | utilization at floorplan | 56% | 56.0% | runs/a0_route_3.rst |
 | outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | runs/a0_route_3.rst |
-| SLVT share | at most 28% (20% planned in A0) | 8.2% of placed standard cells (scripts/slvt_share) | runs/a0_route_3.rst |
-| static IR drop | 3% per rail | not run by signoff (no routed database) | |
-| DRC, LVS, antennas | clean | not run (no routed database); no antenna violation at global route | runs/a0_route_3.rst |
-| scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk) | runs/a0_route_3.rst |
-| SRAM clock pins | balanced against their flip-flops (30 ps) | -17.5 to +30.9 ps after the tree, estimated by flow/cts.tcl; `make clock-skew` not yet run on a final database | runs/a0_route_3.rst |
+| SLVT share | at most 28% (20% planned in A0) | 7.6% of final cells (`make slvt-share-final`) | runs/a0_route_5.rst |
+| static IR drop | 3% per rail | VDD 2.04%, VSS 1.86% (signoff ir) | runs/a0_route_5.rst |
+| power | reported | 58.6 mW at the typical corner (signoff power; SRAMs at the locked figures) | runs/a0_route_5.rst |
+| DRC, LVS, antennas | clean | router: no marker; antennas clean; LVS: one open net (net5948); DRC deck: see runs/a0_route_5.rst | runs/a0_route_5.rst |
+| scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist | runs/a0_route_5.rst |
+| SRAM clock pins | balanced against their flip-flops (30 ps) | -17.6 to +21.0 ps on extracted parasitics (`make clock-skew`) | runs/a0_route_5.rst |
 
 What is closed
 --------------
@@ -61,40 +65,38 @@ What is closed
 - Murphi models of the order and replay rules (`make model`, outside CI).
 - Full RTL, frozen, and the self-checking bench with its reference model: every run passes.
 - Constraints for `func` and `shift`, synthesis, floorplan, macro and pin placement, taps,
-  power grid to M9, scan flip-flop swap and stitching, placement, clock tree and global route,
-  all as the project's own Tcl stages (flow/). Detailed route, fill, GDS, the hand-off views
-  and the repair stage on extracted parasitics exist as stages but have not yet run to the end
-  on this design.
-- On the placed netlist of the frozen RTL (run a0-route-3), signoff's equiv, gatesim,
-  structure, crossings, macros and grid checks pass, and rtl passes on its floorplan netlist.
+  power grid to M9, scan flip-flop swap and stitching, placement, clock tree, global and
+  detailed route, fill and GDS, all as the project's own Tcl stages (flow/); run a0-route-5
+  went through all of them, and detailed route converged to no marker in five passes.
+- On the routed database of run a0-route-5, signoff's lock, size, structure, design,
+  crossings, equiv, grid, coverage, bench, exceptions, constrained, sdc, macros, placement,
+  antenna, power, corners, clocks and ir pass (static IR drop 2.04% on VDD, 1.86% on VSS).
+- The project's own scripts pass on that final database, each beside the bad input it must
+  refuse: clock skew at the SRAM clock pins and port registers, scan shift through all 16
+  chains, the SLVT share, and the hand-off views.
+- B0 trial on the detailed-routed database: 1.111 ns met with 106 of 71,242 cells changed.
 - Coverage is in CI through signoff's function checks.
 
 What is open
 ------------
 
-Every open sign-off item is listed in `signoff/pending` with its reason. The main ones:
+Every open sign-off item is listed in `signoff/pending` with its reason. The main ones, all
+from the first whole signoff run (run a0-route-5):
 
-- Detailed route of the frozen netlist does not converge. One run was killed for memory
-  beside another (a0-route-2), one was stopped at about 5,600 markers after two and a half
-  passes (a0-route-3), and one had 22,337 markers after its first pass when the session ended
-  (a0-route-4). The markers are rect-only on M2 to M5, and end-of-line keep-out and shorts on
-  M2; their cause is not found. Until a routed database exists, every routed check is open:
-  slack at both corners in both modes, clocks, electrical, power, IR drop, DRC, LVS,
-  antennas, and the whole signoff run.
-- Clock tree: the late leaf of a0-route-4 (502 ps, 4,263 hold buffers) came from SRAM clock
-  pins hung on a level-6 net; each SRAM now has a clock buffer of its own (run a0-route-5),
-  which put every SRAM clock pin within 21 ps of its data flip-flops (estimated before
-  routing) and took 2,981 hold buffers. Global route of a0-route-5 meets setup (+0.7 ps) and
-  hold (+9.7 ps fast) after repair; its detailed route is running.
-- Timing: 4.8 ps of setup short at 1.156 ns on global-route parasitics after repair
-  (a0-route-3), 8.8 ps short and 22.8 ps short of hold at the fast corner in a0-route-4. The repair stage on extracted parasitics (flow/eco.tcl, `make eco`) is written
-  but has not run on a routed database, so the final database is filled straight from
-  detailed route.
-- B0: on global-route parasitics of a0-route-2 the repair met 1.111 ns by changing 28 of
-  71,761 cells, against the 3% allowed. The trial on the detailed-routed database, with
-  extracted parasitics (`make b0-trial`), has not run.
-- Hold in `shift` from `scan_in` to each chain's first flip-flop is repaired only through the
-  functional-mode hold repair, and is not yet judged by signoff.
+- One open net: net5948's wire ends 88 nm short of a stall-queue SRAM address pin, although the
+  router ended with no marker (routing, lvs and parasitics). The repair stage reroutes it.
+- Slew: synthesis left one tie cell of each kind driving 269 and 310 pins across the die
+  (electrical, worst 11.9 ns). The repair stage gives each load a tie cell of its own.
+- Slack: setup in `func` misses by 0.12 ps at one endpoint; hold in `shift` misses by up to
+  36 ps on the paths from `scan_in` to each chain's first flip-flop, which the functional
+  hold repair does not see. The repair stage adds setup margin and three buffers in front of
+  each chain's first scan input.
+- The repair stage (flow/eco.tcl, now in the path to the final database) had not finished its
+  first run on the routed database when these figures were written, so none of its fixes is
+  yet confirmed by signoff.
+- The tree takes 2,981 hold buffers: of the 3,031 pins that their chains end on, 932 are scan
+  inputs and 810 are AO21 inputs inside logic paths; the placed area grows from 17,392 to
+  18,011 um2 with them.
 - The bench repeats its AR and AW drivers.
 - One mutant survives: an address taking a slot reserved for another user, which no bound of the plan separates (doc/verification.rst).
 - The rtl check rests on random cycles for 1,958 of 33,819 compare points, behind registers
@@ -122,8 +124,8 @@ it must refuse.
 | `make bench` | every bench run on the RTL, with its figures |
 | `make model` | both Murphi models (about five minutes) |
 | `make place` | synthesis to detailed placement under build/flow/ |
-| `make cts global-route route finish gds` | the back-end stages (detailed route not yet finished on this design) |
-| `make eco` | repair on extracted parasitics of the routed database (not yet run) |
+| `make cts global-route route eco finish gds` | the back-end stages, each saving a database; `eco` repairs the routed database |
+| `make eco` | repair on extracted parasitics of the routed database, with the open nets of eco/reroute_nets.txt rerouted |
 | `make b0-trial` | repair of the routed database against the B0 period, without writing it |
 | `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC of the final database |
 | `make signoff` | every result to GDS, the own scripts beside their bad inputs, then `signoff run` |
