@@ -15,8 +15,10 @@ in ASAP7 as one flat level, `knitting_smmu`, with 12 SRAM macros, for 865 MHz (A
 
 The design is **not signed off**. The RTL is frozen at commit 8c44435 (see below). Run
 a0-route-5 took the frozen netlist to a detailed route with no router marker, fill and a GDS,
-and the first whole signoff run on it left five checks open (routing and lvs on one open net,
-parasitics, electrical, slack); `signoff/pending` lists each with its figure. The figures
+and the first whole signoff run on it (SIGNOFF FAIL, 17 passed) left five checks open once
+the pending rows it passed were removed: routing and lvs on one open net, parasitics,
+electrical and slack; `signoff/pending` lists each with its figure, and runs/signoff.csv
+(written by `signoff run --record`) keeps that run's figures. The figures
 below come from the flow of commit 4ba844d unless a row says otherwise; the repair stage that
 mends the open items (flow/eco.tcl) was written after that run.
 
@@ -53,8 +55,8 @@ Each figure names the run that made it. The RTL of every figure below is that of
 | outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | runs/a0_route_3.rst |
 | SLVT share | at most 28% (20% planned in A0) | 7.6% of final cells (`make slvt-share-final`) | runs/a0_route_5.rst |
 | static IR drop | 3% per rail | VDD 2.04%, VSS 1.86% (signoff ir) | runs/a0_route_5.rst |
-| power | reported | 58.6 mW at the typical corner (signoff power; SRAMs at the locked figures) | runs/a0_route_5.rst |
-| DRC, LVS, antennas | clean | router: no marker; antennas clean; LVS: one open net (net5948); DRC deck: see runs/a0_route_5.rst | runs/a0_route_5.rst |
+| power | reported | 78.9 mW at the typical corner (signoff power; 20.3 mW of it the SRAMs' locked figures) | runs/a0_route_5.rst |
+| DRC, LVS, antennas | clean | DRC deck clean on its 68 sampled windows; router: no marker; antennas clean; LVS: one open net (net5948) | runs/a0_route_5.rst |
 | scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist | runs/a0_route_5.rst |
 | SRAM clock pins | balanced against their flip-flops (30 ps) | -17.6 to +21.0 ps on extracted parasitics (`make clock-skew`) | runs/a0_route_5.rst |
 
@@ -69,8 +71,9 @@ What is closed
   detailed route, fill and GDS, all as the project's own Tcl stages (flow/); run a0-route-5
   went through all of them, and detailed route converged to no marker in five passes.
 - On the routed database of run a0-route-5, signoff's lock, size, structure, design,
-  crossings, equiv, grid, coverage, bench, exceptions, constrained, sdc, macros, placement,
-  antenna, power, corners, clocks and ir pass (static IR drop 2.04% on VDD, 1.86% on VSS).
+  crossings, equiv, rtl, gatesim, mutants, grid, coverage, bench, exceptions, constrained,
+  sdc, macros, placement, antenna, power, corners, clocks, ir, drc (on the deck's 68 sampled
+  windows), goals and record pass (static IR drop 2.04% on VDD, 1.86% on VSS; 78.9 mW).
 - The project's own scripts pass on that final database, each beside the bad input it must
   refuse: clock skew at the SRAM clock pins and port registers, scan shift through all 16
   chains, the SLVT share, and the hand-off views.
