@@ -156,7 +156,7 @@ dict for {name net} $rerouted {
 puts "eco: $changed cells added, resized or moved, [dict size $rerouted] nets rerouted ([llength $forced] listed), of [llength [$block getInsts]]"
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/5_3_congestion.rpt
 
-detailed_route -output_drc $::env(STAGE_DIR)/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(STAGE_DIR)/5_3_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 set violations [check_antennas -report_file $::env(STAGE_DIR)/5_3_antennas.rpt]
 if {$violations} {
   error "eco: $violations antenna violations after detailed route"

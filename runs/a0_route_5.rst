@@ -178,10 +178,21 @@ database is filled from the repaired one (5_3_eco.odb).
 
 Its run on this database: 268 TIEHI and 309 TIELO cells inserted, repair_design buffered 2
 nets, setup repair resized 1 cell, hold repair added 1 buffer, 48 scan-input buffers; 629
-cells added, resized or moved. The incremental detailed route's first pass took 44 minutes
-over the whole die and left 1,267 markers, mostly metal spacing on M1 (245) and M2 (743),
-beside the new cells; it was still running when this record was written, so no repaired
-database has been judged.
+cells added, resized or moved. The incremental detailed route went over the whole die in each
+of its first passes::
+
+    pass   minutes   markers   M1 metal spacing   M2 metal spacing
+       1     48.6     1,267          245                743
+       2     48.5     1,011          245                732
+
+The M1 and M2 spacing markers did not move between the two passes, so the run was stopped in
+its third pass, without a database; none of the repairs has been judged by signoff. M1 holds
+only the cells' own shapes and the first via layer, so markers there that rerouting does not
+clear point at the placement of the new cells against the routed wires, but the report that
+would show them is written only at the end of a route. A check of the repaired placement
+before its route (drt::check_drc on the database written just before detailed route) found
+879 markers, none within 0.3 um of the 577 new tie cells, so it did not show them either. The
+stage now asks for a marker report after every pass.
 
 Open
 ----

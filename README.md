@@ -94,9 +94,11 @@ from the first whole signoff run (run a0-route-5):
   36 ps on the paths from `scan_in` to each chain's first flip-flop, which the functional
   hold repair does not see. The repair stage adds setup margin and three buffers in front of
   each chain's first scan input.
-- The repair stage (flow/eco.tcl, now in the path to the final database) had not finished its
-  first run on the routed database when these figures were written, so none of its fixes is
-  yet confirmed by signoff.
+- The repair stage (flow/eco.tcl, now in the path to the final database) has not yet given a
+  database: its first run on a0-route-5 stopped after two passes of incremental detailed
+  route, with 245 M1 and about 740 M2 metal-spacing markers that rerouting did not clear
+  (runs/a0_route_5.rst). None of its fixes is confirmed by signoff, and `make finish` now
+  waits on it.
 - The tree takes 2,981 hold buffers: of the 3,031 pins that their chains end on, 932 are scan
   inputs and 810 are AO21 inputs inside logic paths; the placed area grows from 17,392 to
   18,011 um2 with them.
