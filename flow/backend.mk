@@ -16,12 +16,13 @@ $(STAGE)/5_2_route.odb: $(STAGE)/5_1_grt.odb flow/detail_route.tcl
 $(STAGE)/5_2_route.spef: $(STAGE)/5_2_route.odb flow/extract.tcl
 	$(call stage,$(BACKEND) -log $(STAGE)/5_2_extract.log flow/extract.tcl)
 
-# repair on extracted parasitics, with only the new and changed cells' nets and the listed open nets rerouted
+# repair on extracted parasitics, with only the new and changed cells' nets and the listed open nets rerouted;
+# not yet in the path to the final database, since its first run did not converge (run a0-route-5)
 $(STAGE)/5_3_eco.odb: $(STAGE)/5_2_route.odb $(STAGE)/5_2_route.spef flow/eco.tcl flow/corners.tcl constraints/func.sdc \
 		eco/reroute_nets.txt
 	$(call stage,$(BACKEND) -log $(STAGE)/5_3_eco.log flow/eco.tcl)
 
-$(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/5_3_eco.odb flow/finish.tcl
+$(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/5_2_route.odb flow/finish.tcl
 	$(call stage,$(BACKEND) -log $(STAGE)/6_finish.log flow/finish.tcl)
 
 $(STAGE)/6_final.gds: $(STAGE)/6_final.def flow/stream_gds.py

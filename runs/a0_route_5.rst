@@ -173,8 +173,7 @@ flow/eco.tcl now mends what sign-off found, on the routed database with the extr
 parasitics: it reroutes the nets listed in eco/reroute_nets.txt (net5948), gives each tie load
 a tie cell of its own (repair_tie_fanout), runs repair_design, repairs setup with 5 ps of
 margin and hold, and puts three BUFx2 in front of each chain's first scan input. Its first try
-stopped in insert_buffer (signal 11 while making up a name); names are now given. The final
-database is filled from the repaired one (5_3_eco.odb).
+stopped in insert_buffer (signal 11 while making up a name); names are now given.
 
 Its run on this database: 268 TIEHI and 309 TIELO cells inserted, repair_design buffered 2
 nets, setup repair resized 1 cell, hold repair added 1 buffer, 48 scan-input buffers; 629
@@ -192,7 +191,8 @@ clear point at the placement of the new cells against the routed wires, but the 
 would show them is written only at the end of a route. A check of the repaired placement
 before its route (drt::check_drc on the database written just before detailed route) found
 879 markers, none within 0.3 um of the 577 new tie cells, so it did not show them either. The
-stage now asks for a marker report after every pass.
+stage now asks for a marker report after every pass, and stays out of the path to the final
+database (fill reads 5_2_route.odb, as in this run) until it gives a clean route.
 
 Open
 ----

@@ -94,11 +94,11 @@ from the first whole signoff run (run a0-route-5):
   36 ps on the paths from `scan_in` to each chain's first flip-flop, which the functional
   hold repair does not see. The repair stage adds setup margin and three buffers in front of
   each chain's first scan input.
-- The repair stage (flow/eco.tcl, now in the path to the final database) has not yet given a
-  database: its first run on a0-route-5 stopped after two passes of incremental detailed
-  route, with 245 M1 and about 740 M2 metal-spacing markers that rerouting did not clear
-  (runs/a0_route_5.rst). None of its fixes is confirmed by signoff, and `make finish` now
-  waits on it.
+- The repair stage (flow/eco.tcl, `make eco`) has not yet given a database: its first run on
+  a0-route-5 stopped after two passes of incremental detailed route, with 245 M1 and about
+  740 M2 metal-spacing markers that rerouting did not clear (runs/a0_route_5.rst). None of its
+  fixes is confirmed by signoff, so the final database is still filled straight from detailed
+  route, as in a0-route-5.
 - The tree takes 2,981 hold buffers: of the 3,031 pins that their chains end on, 932 are scan
   inputs and 810 are AO21 inputs inside logic paths; the placed area grows from 17,392 to
   18,011 um2 with them.
@@ -129,7 +129,7 @@ it must refuse.
 | `make bench` | every bench run on the RTL, with its figures |
 | `make model` | both Murphi models (about five minutes) |
 | `make place` | synthesis to detailed placement under build/flow/ |
-| `make cts global-route route eco finish gds` | the back-end stages, each saving a database; `eco` repairs the routed database |
+| `make cts global-route route finish gds` | the back-end stages, each saving a database |
 | `make eco` | repair on extracted parasitics of the routed database, with the open nets of eco/reroute_nets.txt rerouted |
 | `make b0-trial` | repair of the routed database against the B0 period, without writing it |
 | `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC of the final database |
