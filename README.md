@@ -19,8 +19,8 @@ and the first whole signoff run on it (SIGNOFF FAIL, 17 passed) left five checks
 the pending rows it passed were removed: routing and lvs on one open net, parasitics,
 electrical and slack; `signoff/pending` lists each with its figure, and runs/signoff.csv
 (written by `signoff run --record`) keeps that run's figures. The figures
-below come from the flow of commit 4ba844d unless a row says otherwise; the repair stage that
-mends the open items (flow/eco.tcl) was written after that run.
+below come from the flow of commit 4ba844d unless a row says otherwise; the repair stage meant
+to mend the open items (flow/eco.tcl) has not yet given a database (see What is open).
 
 RTL freeze
 ----------
