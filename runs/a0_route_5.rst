@@ -190,7 +190,12 @@ only the cells' own shapes and the first via layer, so markers there that rerout
 clear point at the placement of the new cells against the routed wires, but the report that
 would show them is written only at the end of a route. A check of the repaired placement
 before its route (drt::check_drc on the database written just before detailed route) found
-879 markers, none within 0.3 um of the 577 new tie cells, so it did not show them either. The
+879 markers, none within 0.3 um of the 577 new tie cells, so it did not show them either. A second run of the stage with the tie split
+left out (52 cells changed: the reroute, the 48 scan-input buffers, one resize and one hold
+buffer) ended its first pass at 1,151 markers, with 244 M1 and 738 M2 metal-spacing markers,
+nearly the same as with the 577 tie cells; so the new tie cells are not their cause, and the
+markers come with any incremental route of this database. That run was stopped at the end of
+the session. The
 stage now asks for a marker report after every pass, and stays out of the path to the final
 database (fill reads 5_2_route.odb, as in this run) until it gives a clean route.
 
