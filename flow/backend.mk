@@ -2,12 +2,14 @@
 BACKEND_THREADS := 8
 BACKEND := cd $(PROJECT) && STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
 
-.PHONY: cts global-route route eco finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed
+.PHONY: cts global-route route router-markers eco eco-null finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed
 
-$(STAGE)/4_cts.odb: $(STAGE)/3_3_detail_place.odb flow/cts.tcl flow/corners.tcl constraints/func.sdc
+$(STAGE)/4_cts.odb: $(STAGE)/3_3_detail_place.odb flow/cts.tcl flow/corners.tcl constraints/func.sdc \
+		constraints/flow_scan.sdc
 	$(call stage,$(BACKEND) -log $(STAGE)/4_cts.log flow/cts.tcl)
 
-$(STAGE)/5_1_grt.odb: $(STAGE)/4_cts.odb flow/global_route.tcl flow/corners.tcl constraints/func.sdc
+$(STAGE)/5_1_grt.odb: $(STAGE)/4_cts.odb flow/global_route.tcl flow/corners.tcl constraints/func.sdc \
+		constraints/flow_scan.sdc
 	$(call stage,$(BACKEND) -log $(STAGE)/5_1_grt.log flow/global_route.tcl)
 
 $(STAGE)/5_2_route.odb: $(STAGE)/5_1_grt.odb flow/detail_route.tcl
@@ -16,13 +18,26 @@ $(STAGE)/5_2_route.odb: $(STAGE)/5_1_grt.odb flow/detail_route.tcl
 $(STAGE)/5_2_route.spef: $(STAGE)/5_2_route.odb flow/extract.tcl
 	$(call stage,$(BACKEND) -log $(STAGE)/5_2_extract.log flow/extract.tcl)
 
-# repair on extracted parasitics, with only the new and changed cells' nets and the listed open nets rerouted;
-# not yet in the path to the final database, since its first run did not converge (run a0-route-5)
-$(STAGE)/5_3_eco.odb: $(STAGE)/5_2_route.odb $(STAGE)/5_2_route.spef flow/eco.tcl flow/corners.tcl constraints/func.sdc \
-		eco/reroute_nets.txt
+# markers that the router's checker finds on the routed database as read back; a diagnosis, not in the path
+$(STAGE)/5_2_markers.txt: $(STAGE)/5_2_route.odb flow/markers.tcl
+	$(call stage,$(BACKEND) -log $(STAGE)/5_2_markers.log flow/markers.tcl)
+
+router-markers: $(STAGE)/5_2_markers.txt
+
+# repair on extracted parasitics; after any change every signal net is rerouted from its guides
+ECO_INPUTS := $(STAGE)/5_2_route.odb $(STAGE)/5_2_route.spef flow/eco.tcl flow/corners.tcl \
+	constraints/func.sdc constraints/flow_scan.sdc
+$(STAGE)/5_3_eco.odb: $(ECO_INPUTS)
 	$(call stage,$(BACKEND) -log $(STAGE)/5_3_eco.log flow/eco.tcl)
 
-$(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/5_2_route.odb flow/finish.tcl
+# the same stage with no repair, to show that its route set-up leaves an unchanged database clean
+$(STAGE)/5_3_null.odb: $(ECO_INPUTS)
+	$(call stage,export ECO_NULL=1 && $(BACKEND) -log $(STAGE)/5_3_null.log flow/eco.tcl)
+
+$(STAGE)/5_3_eco.spef: $(STAGE)/5_3_eco.odb flow/extract.tcl
+	$(call stage,export EXTRACT=5_3_eco && $(BACKEND) -log $(STAGE)/5_3_extract.log flow/extract.tcl)
+
+$(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/5_3_eco.odb flow/finish.tcl
 	$(call stage,$(BACKEND) -log $(STAGE)/6_finish.log flow/finish.tcl)
 
 $(STAGE)/6_final.gds: $(STAGE)/6_final.def flow/stream_gds.py
@@ -38,7 +53,9 @@ global-route: $(STAGE)/5_1_grt.odb
 
 route: $(STAGE)/5_2_route.odb
 
-eco: $(STAGE)/5_3_eco.odb
+eco: $(STAGE)/5_3_eco.odb $(STAGE)/5_3_eco.spef
+
+eco-null: $(STAGE)/5_3_null.odb
 
 finish: $(STAGE)/6_final.odb
 

@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 
 source flow/corners.tcl
 read_sdc constraints/func.sdc
+read_sdc constraints/flow_scan.sdc
 
 # the platform estimates clock wires at 51 ohm/um, and the tree is routed on m5 and above
 set_wire_rc -clock -layer M5
@@ -159,6 +160,7 @@ write_db $::env(STAGE_DIR)/4_1_tree.odb
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+read_sdc constraints/flow_scan.sdc
 estimate_parasitics -placement
 
 # on the nearest leaf the sram clock pins came 20 to 40 ps after the mean of the flip-flops they exchange data
@@ -346,10 +348,11 @@ proc report_corners {stage} {
 }
 report_corners "before repair"
 
-# the scan links are timed in functional mode too, through the scan flip-flop's unconditional si arcs,
-# so this hold repair covers shift
+# the scan links are timed in functional mode too, through the scan flip-flop's unconditional si arcs, and
+# the scan inputs by the flow's second sdc, so this hold repair covers shift; setup keeps the margin of the
+# global-route stage
 set cells_before [llength [$block getInsts]]
-repair_timing -setup
+repair_timing -setup -setup_margin 30
 set cells_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set cells_hold [llength [$block getInsts]]

@@ -1,4 +1,4 @@
-read_db $::env(STAGE_DIR)/5_2_route.odb
+read_db $::env(STAGE_DIR)/5_3_eco.odb
 set block [ord::get_db_block]
 
 # fill every row with plain fillers of each vt, whose implants must match their neighbours';

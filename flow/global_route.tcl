@@ -3,6 +3,7 @@ read_db $::env(STAGE_DIR)/4_cts.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+read_sdc constraints/flow_scan.sdc
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
@@ -34,8 +35,10 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/5_1_congestion_design.rpt
 
+# extracted setup slack came out up to 32 ps below this estimate at the endpoints within 50 ps of failing
+# (3.6 ps on average, 25 ps at the 5th percentile, run a0-route-5), so setup is repaired with 30 ps in hand
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement

@@ -22,11 +22,20 @@ proc snap {value step} {
   return [expr {$step * floor($value / $step + 1e-6)}]
 }
 
-# places one macro by its lower left corner in core coordinates and keeps the halo free of cells
+# places one macro by its lower left corner in core coordinates and keeps the halo free of cells.
+# The pins sit on the west edge of the unmirrored macro, 0.012 um from it, so a corner on the 0.432 um grid
+# puts them on an m5 track. Mirrored, they sit on the east edge, so that edge is put 0.024 um past the grid
+# to keep them on the same track phase; off the tracks, every pin needs an m4 stub to reach its via, and the
+# router left one such stub out without a marker (run a0-route-5).
 set halo 2.0
 proc put {name x y orientation} {
   global core_x core_y halo dbu
-  set x [snap [expr {$core_x + $x}] 0.432]
+  set width [expr {[[[[ord::get_db_block] findInst $name] getMaster] getWidth] / double($dbu)}]
+  if {$orientation eq "MY"} {
+    set x [expr {round(([snap [expr {$core_x + $x + $width}] 0.432] + 0.024 - $width) * 1000) / 1000.0}]
+  } else {
+    set x [snap [expr {$core_x + $x}] 0.432]
+  }
   set y [snap [expr {$core_y + $y}] 2.16]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   set inst [[ord::get_db_block] findInst $name]
