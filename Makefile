@@ -45,7 +45,7 @@ xprop-fails: $(XPROP_DIR)/xprop.vvp
 # of signoff; each own script runs beside the bad input it must refuse
 signoff: views scan-shift scan-shift-fails clock-skew clock-skew-fails slvt-share-final slvt-share-fails \
 		xprop xprop-fails check-floorplan check-floorplan-fails check-constrained-fails
-	signoff run $(CONFIG) -j 4
+	signoff run $(CONFIG) -j 4 --record
 
 # the block's views for the next level: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and SDC
 handoff: views

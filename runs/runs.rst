@@ -139,3 +139,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - not run
      - not measured
      - a0_route_5.rst
+   * - a0-eco-1
+     - 8c44435, routed database of a0-route-5
+     - router checker on the routed database; null change of the repair stage (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 783 router markers on the database as read back; 1,201 during the null change's first pass
+     - not measured
+     - a0_eco_1.rst

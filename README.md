@@ -84,24 +84,34 @@ What is open
 ------------
 
 Every open sign-off item is listed in `signoff/pending` with its reason. The main ones, all
-from the first whole signoff run (run a0-route-5):
+from the first whole signoff run (run a0-route-5), and what the flow now does about each:
 
-- One open net: net5948's wire ends 88 nm short of a stall-queue SRAM address pin, although the
-  router ended with no marker (routing, lvs and parasitics). The repair stage reroutes it.
+- One open net: net5948's wire ended 88 nm short of a stall-queue SRAM address pin, although
+  the router ended with no marker (routing, lvs and parasitics). The pins of mirrored macros
+  sat 32 nm off the M5 tracks and each needed an M4 stub, one of which the router left out;
+  the macro stage now puts them on the tracks (runs/a0_eco_1.rst).
 - Slew: synthesis left one tie cell of each kind driving 269 and 310 pins across the die
-  (electrical, worst 11.9 ns). The repair stage gives each load a tie cell of its own.
-- Slack: setup in `func` misses by 0.12 ps at one endpoint; hold in `shift` misses by up to
-  36 ps on the paths from `scan_in` to each chain's first flip-flop, which the functional
-  hold repair does not see. The repair stage adds setup margin and three buffers in front of
-  each chain's first scan input.
-- The repair stage (flow/eco.tcl, `make eco`) has not yet given a database: its first run on
-  a0-route-5 stopped after two passes of incremental detailed route, with 245 M1 and about
-  740 M2 metal-spacing markers that rerouting did not clear (runs/a0_route_5.rst). None of its
-  fixes is confirmed by signoff, so the final database is still filled straight from detailed
-  route, as in a0-route-5.
-- The tree takes 2,981 hold buffers: of the 3,031 pins that their chains end on, 932 are scan
-  inputs and 810 are AO21 inputs inside logic paths; the placed area grows from 17,392 to
-  18,011 um2 with them.
+  (electrical, worst 11.9 ns). Each constant input now gets its own tie cell after global
+  placement.
+- Slack: setup in `func` missed by 0.12 ps at one endpoint, and hold in `shift` by up to 36 ps
+  on the paths from `scan_in` to each chain's first flip-flop, which functional timing leaves
+  out. The flow now reads a second SDC that times those inputs for hold, and repairs setup in
+  the tree and global-route stages with 30 ps in hand, the largest loss measured from global
+  route to extraction at a near-critical endpoint being 32 ps.
+- Run a0-route-6 rebuilds the frozen netlist with these changes; none of them has yet been
+  judged by signoff.
+- The repair stage (flow/eco.tcl, now in the path to the final database) keeps the routed
+  database when its repairs change nothing, and otherwise reroutes every signal net from its
+  guides: an incremental route of a routed database read back from disk starts from 783 router
+  markers that it cannot clear, even on a null change (runs/a0_eco_1.rst). A route of the
+  stage on a null or real change has not yet been run, so it is not yet shown clean.
+- Hold buffers: 3,137 in run a0-route-5 (2,981 after the tree, 156 at global route). Their
+  chains start at flip-flop outputs (1,279, most ending on scan inputs) and at input ports or
+  their buffers (967, the 810 AO21 inputs among their ends), whose budgets start at the mean
+  clock arrival with no minimum delay. At the fast corner the 71 clock-gate groups (152 to
+  184 ps) sit inside the spread of the ungated flip-flops (152 to 185 ps); at the slow corner
+  one stream-map group reaches 346 ps against 332 ps for the latest ungated flip-flop. So the
+  buffers do not come from one gate group out of balance, and the tree was left as it is.
 - The bench repeats its AR and AW drivers.
 - One mutant survives: an address taking a slot reserved for another user, which no bound of the plan separates (doc/verification.rst).
 - The rtl check rests on random cycles for 1,958 of 33,819 compare points, behind registers
@@ -130,7 +140,9 @@ it must refuse.
 | `make model` | both Murphi models (about five minutes) |
 | `make place` | synthesis to detailed placement under build/flow/ |
 | `make cts global-route route finish gds` | the back-end stages, each saving a database |
-| `make eco` | repair on extracted parasitics of the routed database, with the open nets of eco/reroute_nets.txt rerouted |
+| `make eco` | repair on extracted parasitics of the routed database; after any change every signal net is rerouted from its guides |
+| `make eco-null` | the repair stage with no repair, to judge its route on an unchanged database |
+| `make router-markers` | the router's own checker on the routed database as read back, in eight tiles |
 | `make b0-trial` | repair of the routed database against the B0 period, without writing it |
 | `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC of the final database |
 | `make signoff` | every result to GDS, the own scripts beside their bad inputs, then `signoff run` |
