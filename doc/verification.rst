@@ -52,7 +52,8 @@ and be high by the 261st ``aclk`` edge.
      - pass
    * - ``invalidate``
      - invalidations of each kind and syncs during walks and traffic, walk-cache set conflicts, a sync while
-       write data is withheld or ``m_axi_awready`` is low, table changes after sync
+       write data is withheld or ``m_axi_awready`` is low, table changes after sync, a kind 0 invalidation beside
+       bypassed reads on AR alone with each read's issue cycle held to the ready forecast
      - pass
    * - ``ptw_error``
      - error responses on the walk master at each level
@@ -108,14 +109,22 @@ to fail on a wrong result: with a copy of the reference model that flips PA bit 
 The four-state simulation of the control outputs after reset (``make xprop``, Icarus) passes: no control output
 is unknown in the 600 ``aclk`` cycles after both resets, and the same bench with no reset applied fails.
 
-Signoff's mutant check catches 29 of 30 mutants over all modules and 20 of 20 in control logic. Two former
+Signoff's mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic. Three former
 survivors are caught by the checks above: the first stage of the ``pclk`` reset synchronizer without its reset
-(the first access after ``presetn`` takes 8 cycles), and a waiting head of context 11 that keeps replaying (hit
-throughput falls to 80 per 100). One survivor remains: an accepted address taking a lookup slot reserved for
-another user. It delays the other user by about one cycle per request and never slows hits. A by-VMID
-invalidation under full hit traffic took 1,540 cycles with it against 787 to 1,280 without, depending on the
-traffic, but the plan's slot rules allow up to 4 cycles of wait a request (7 a set), so no bound that the plan
-states separates the two, and the bench does not invent one.
+(the first access after ``presetn`` takes 8 cycles), a waiting head of context 11 that keeps replaying (hit
+throughput falls to 80 per 100), and an accepted address that takes a lookup slot reserved for another user.
+
+The last one only delays the other user by about a cycle per request and never slows hits, so no bound on a
+user's wait separates it from the RTL. The ``invalidate`` run catches it by the cycle in which each address
+issues instead. With one channel streaming, both readies high forecast a free slot in cycle 2, which the
+address owns, so it issues in cycle 5. One ready forecasts a slot in cycle 2 that is owned or reserved, so the
+address owns the slot in cycle 3 and issues in cycle 6 (the plan, Translation pipeline, and the interface
+specification, Latency and throughput). The forecast reserves a slot in every cycle in which a user waits, and a
+reservation whose user was served in the meantime may go to an address, so the run uses a user that never stops
+waiting: a kind 0 invalidation, which wants a slot in every cycle until it has taken its 256, beside bypassed
+reads on AR alone. Only the slots reserved in the last three cycles of the sweep can then go to an address, and
+the run allows three reads accepted with one ready to issue in cycle 5. On the RTL, 1 of 257 such reads did. With
+the mutant, 258 of 258 did, and the run fails.
 
 Signoff's ``rtl`` check compares the netlist with the RTL register by register. Synthesis merges registers that
 always hold equal values, also across modules (``u_regs.warm[0]`` with the walk master's ``rready_q``), drops
