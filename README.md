@@ -102,7 +102,6 @@ from the first whole signoff run (run a0-route-5):
 - The tree takes 2,981 hold buffers: of the 3,031 pins that their chains end on, 932 are scan
   inputs and 810 are AO21 inputs inside logic paths; the placed area grows from 17,392 to
   18,011 um2 with them.
-- The bench repeats its AR and AW drivers.
 - One mutant survives: an address taking a slot reserved for another user, which no bound of the plan separates (doc/verification.rst).
 - The rtl check rests on random cycles for 1,958 of 33,819 compare points, behind registers
   that synthesis merged (doc/verification.rst).
