@@ -9,7 +9,7 @@ Testbench
 ---------
 
 ``make bench`` builds the testbench with Verilator and runs it once per run, each selected with ``+test=NAME``.
-A run passes when its log ends with ``BENCH PASS`` and contains no ``BENCH FAIL``. The eleven runs take about 5 s
+A run passes when its log ends with ``BENCH PASS`` and contains no ``BENCH FAIL``. The eleven runs take about 6 s
 together.
 
 The bench compares every address issued downstream, every local answer, every response and every register read

@@ -46,7 +46,7 @@ Each figure names the run that made it. The RTL of every figure below is that of
 | hit latency | at most 6 cycles | 6 | bench `workload` |
 | bench runs | all pass | 11 of 11 | signoff `--only lock,design,bench` |
 | line and branch coverage | 90% | 99.3% lines, 99.0% branches | signoff `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), control 20 of 20 | signoff `--only mutants` (bench of this commit) |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (100%), control 20 of 20 | signoff `--only mutants` (bench of this commit) |
 | cells | about 50,000 | 56,090 logic cells at NUM_WALKERS 6, about 12% over | runs/a0_route_3.rst, sizing in runs/a0_sizing.rst |
 | aclk period, A0 | 1.156 ns | -0.12 ps at one endpoint (signoff slack, func, SS, extracted) before the repair stage | runs/a0_route_5.rst |
 | aclk period, B0 | 1.111 ns | trial repair of the routed database: met (+1.26 ps) with 106 of 71,242 cells changed | runs/a0_route_5.rst |
@@ -102,7 +102,6 @@ from the first whole signoff run (run a0-route-5):
 - The tree takes 2,981 hold buffers: of the 3,031 pins that their chains end on, 932 are scan
   inputs and 810 are AO21 inputs inside logic paths; the placed area grows from 17,392 to
   18,011 um2 with them.
-- One mutant survives: an address taking a slot reserved for another user, which no bound of the plan separates (doc/verification.rst).
 - The rtl check rests on random cycles for 1,958 of 33,819 compare points, behind registers
   that synthesis merged (doc/verification.rst).
 
