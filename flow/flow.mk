@@ -65,7 +65,9 @@ floorplan: $(STAGE)/2_6_scan.odb
 
 place: $(STAGE)/3_3_detail_place.odb $(FLOW_BUILD)/placed_$(VARIANT).png
 
-# ci goes on to the legalized placement, since keep-outs and taps are judged on legal rows
+# ci goes on to the legalized placement, since keep-outs and taps are judged on legal rows and
+# the constrained check reads this stage's log; on the global placement, cells overlap the
+# keep-outs of all twelve macros and 1,423 cells lie off the rows
 flow-ci: $(STAGE)/3_3_detail_place.odb
 
 signoff-early: $(STAGE)/3_3_detail_place.odb
@@ -76,6 +78,7 @@ check-floorplan: $(STAGE)/3_3_detail_place.odb
 
 # the kept bad floorplan must be refused by the check itself, not by a crash
 check-floorplan-fails:
+	mkdir -p $(FLOW_BUILD)
 	cd $(PROJECT) && ! DATABASE=tests/cases/bad_floorplan.def openroad -no_init -exit scripts/check_floorplan.tcl \
 		> $(FLOW_BUILD)/bad_floorplan.log 2>&1
 	grep FAIL $(FLOW_BUILD)/bad_floorplan.log
