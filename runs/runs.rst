@@ -139,3 +139,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - not run
      - not measured
      - a0_route_5.rst
+   * - ci-place
+     - 8c44435, flow of commit 30acc8f
+     - global placement and stitching (checks tried), then detailed placement; CI timed
+     - +0.065
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,890
+     - ci_place.rst

@@ -102,6 +102,9 @@ from the first whole signoff run (run a0-route-5):
 - The tree takes 2,981 hold buffers: of the 3,031 pins that their chains end on, 932 are scan
   inputs and 810 are AO21 inputs inside logic paths; the placed area grows from 17,392 to
   18,011 um2 with them.
+- CI takes about 27 minutes on four cores against the 20 that the statement of work aims at.
+  Global placement with its repair takes 15 to 16 minutes of it, and the floorplan check, the
+  early run's tap rule and the constrained check keep detailed placement in CI (run ci-place).
 - The rtl check rests on random cycles for 1,958 of 33,819 compare points, behind registers
   that synthesis merged (doc/verification.rst).
 
@@ -116,11 +119,14 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosy
 `read_slang`, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`, and, for
 `make model` only, Debian's `rumur`.
 
-The test command is `bash .ci/run` (about 30 minutes on 15 cores). It runs signoff's function
-checks (lock, design, bench, coverage, mutants), the four-state reset check in Icarus, the flow
-to legal placement with the checks that it fails on, the early sign-off run on the placed
-database, the floorplan check and the SLVT-share check, each own check with the bad input that
-it must refuse.
+The test command is `bash .ci/run` (27 minutes when confined to four cores, run ci-place). It
+runs signoff's function checks (lock, design, bench, coverage, mutants) beside the flow to legal
+placement with the checks that it fails on, and meanwhile the four-state reset check in Icarus
+and the bad input that each own check must refuse. The early sign-off run on the placed
+database, the floorplan check and the SLVT-share check then run side by side. CI goes on to
+detailed placement, not only global placement, because the floorplan check's keep-outs, the
+early run's tap rule and the constrained check need legal rows. Global placement alone takes
+more than half of the run.
 
 | command | result |
 |---|---|
