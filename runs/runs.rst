@@ -149,3 +149,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - 783 router markers on the database as read back; 1,201 during the null change's first pass
      - not measured
      - a0_eco_1.rst
+   * - ci-place
+     - 8c44435, flow of commit 30acc8f
+     - global placement and stitching (checks tried), then detailed placement; CI timed
+     - +0.065
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,890
+     - ci_place.rst

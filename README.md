@@ -46,7 +46,7 @@ Each figure names the run that made it. The RTL of every figure below is that of
 | hit latency | at most 6 cycles | 6 | bench `workload` |
 | bench runs | all pass | 11 of 11 | signoff `--only lock,design,bench` |
 | line and branch coverage | 90% | 99.3% lines, 99.0% branches | signoff `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), control 20 of 20 | signoff `--only mutants` (bench of this commit) |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (100%), control 20 of 20 | signoff `--only mutants` (bench of this commit) |
 | cells | about 50,000 | 56,090 logic cells at NUM_WALKERS 6, about 12% over | runs/a0_route_3.rst, sizing in runs/a0_sizing.rst |
 | aclk period, A0 | 1.156 ns | -0.12 ps at one endpoint (signoff slack, func, SS, extracted) before the repair stage | runs/a0_route_5.rst |
 | aclk period, B0 | 1.111 ns | trial repair of the routed database: met (+1.26 ps) with 106 of 71,242 cells changed | runs/a0_route_5.rst |
@@ -112,8 +112,9 @@ from the first whole signoff run (run a0-route-5), and what the flow now does ab
   184 ps) sit inside the spread of the ungated flip-flops (152 to 185 ps); at the slow corner
   one stream-map group reaches 346 ps against 332 ps for the latest ungated flip-flop. So the
   buffers do not come from one gate group out of balance, and the tree was left as it is.
-- The bench repeats its AR and AW drivers.
-- One mutant survives: an address taking a slot reserved for another user, which no bound of the plan separates (doc/verification.rst).
+- CI takes about 27 minutes on four cores against the 20 that the statement of work aims at.
+  Global placement with its repair takes 15 to 16 minutes of it, and the floorplan check, the
+  early run's tap rule and the constrained check keep detailed placement in CI (run ci-place).
 - The rtl check rests on random cycles for 1,958 of 33,819 compare points, behind registers
   that synthesis merged (doc/verification.rst).
 
@@ -128,11 +129,14 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosy
 `read_slang`, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`, and, for
 `make model` only, Debian's `rumur`.
 
-The test command is `bash .ci/run` (about 30 minutes on 15 cores). It runs signoff's function
-checks (lock, design, bench, coverage, mutants), the four-state reset check in Icarus, the flow
-to legal placement with the checks that it fails on, the early sign-off run on the placed
-database, the floorplan check and the SLVT-share check, each own check with the bad input that
-it must refuse.
+The test command is `bash .ci/run` (27 minutes when confined to four cores, run ci-place). It
+runs signoff's function checks (lock, design, bench, coverage, mutants) beside the flow to legal
+placement with the checks that it fails on, and meanwhile the four-state reset check in Icarus
+and the bad input that each own check must refuse. The early sign-off run on the placed
+database, the floorplan check and the SLVT-share check then run side by side. CI goes on to
+detailed placement, not only global placement, because the floorplan check's keep-outs, the
+early run's tap rule and the constrained check need legal rows. Global placement alone takes
+more than half of the run.
 
 | command | result |
 |---|---|
