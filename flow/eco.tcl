@@ -79,23 +79,22 @@ puts "eco: $changed cells added, resized or moved of [llength [$block getInsts]]
 # clearing them, even with those nets rerouted, so every signal net is rerouted from its guides instead.
 if {$changed == 0 && !$null} {
   global_route -end_incremental
-  write_db $::env(STAGE_DIR)/$name.odb
   puts "eco: nothing changed, the routed database is kept"
-  return
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+} else {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
-}
-puts "eco: $rerouted nets rerouted from their guides"
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/${name}_congestion.rpt
+  puts "eco: $rerouted nets rerouted from their guides"
+  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/${name}_congestion.rpt
 
-detailed_route -output_drc $::env(STAGE_DIR)/${name}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
-set violations [check_antennas -report_file $::env(STAGE_DIR)/${name}_antennas.rpt]
-if {$violations} {
-  error "eco: $violations antenna violations after detailed route"
+  detailed_route -output_drc $::env(STAGE_DIR)/${name}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+  set violations [check_antennas -report_file $::env(STAGE_DIR)/${name}_antennas.rpt]
+  if {$violations} {
+    error "eco: $violations antenna violations after detailed route"
+  }
 }
 write_db $::env(STAGE_DIR)/$name.odb

@@ -107,7 +107,7 @@ from the first whole signoff run (run a0-route-5), and what the flow now does ab
   stage on a null or real change has not yet been run, so it is not yet shown clean.
 - Hold buffers: 3,137 in run a0-route-5 (2,981 after the tree, 156 at global route). Their
   chains start at flip-flop outputs (1,279, most ending on scan inputs) and at input ports or
-  their buffers (967, the 810 AO21 inputs among their ends), whose budgets start at the mean
+  their buffers (967, behind which sit 779 of the 810 AO21 inputs), whose budgets start at the mean
   clock arrival with no minimum delay. At the fast corner the 71 clock-gate groups (152 to
   184 ps) sit inside the spread of the ungated flip-flops (152 to 185 ps); at the slow corner
   one stream-map group reaches 346 ps against 332 ps for the latest ungated flip-flop. So the
