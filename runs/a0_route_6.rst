@@ -3,7 +3,8 @@ Run a0-route-6: the frozen netlist rebuilt with the closure fixes
 
 This run takes the frozen netlist (8c44435) from the floorplan to GDS again, with the fixes
 that the first whole signoff run (run a0-route-5) called for. Each fix sits in the stage where
-its fault arises. The flow is that of commit 197c411, at eight threads.
+its fault arises. The flow is that of commit 197c411, at eight threads. This record covers
+placement, the tree and global route; detailed route had not ended when it was written.
 
 Changes against run a0-route-5
 ------------------------------
