@@ -12,6 +12,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/skew.mk
+include eco/b0.mk
 
 
 check-lock:
