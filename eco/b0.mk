@@ -1,6 +1,7 @@
 B0_STAGE := $(STAGE)/b0
+B0_CONFIG := signoff/knitting_smmu_b0.toml
 
-.PHONY: b0-sdc
+.PHONY: b0-sdc b0-config
 
 # the a0 constraints with the b0 period; a hunk that needs an offset or fuzz fails the rule
 B0_SDC := $(B0_STAGE)/constraints/func.sdc $(B0_STAGE)/constraints/shift.sdc
@@ -13,3 +14,8 @@ $(B0_SDC) &: eco/b0_sdc.patch constraints/func.sdc constraints/shift.sdc
 		|| { cat $(B0_STAGE)/sdc_patch.log; rm -rf $(B0_STAGE)/constraints; exit 1; }
 
 b0-sdc: $(B0_SDC)
+
+# the b0 configuration as far as it can be judged before a b0 database exists
+b0-config: $(B0_SDC)
+	signoff validate $(B0_CONFIG)
+	signoff lock
