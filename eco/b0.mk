@@ -1,7 +1,10 @@
 B0_STAGE := $(STAGE)/b0
 B0_CONFIG := signoff/knitting_smmu_b0.toml
 
-.PHONY: b0-sdc b0-config
+# the final a0 layout that every round is counted against
+A0_DEF ?= $(STAGE)/6_final.def
+
+.PHONY: b0-sdc b0-config b0-touched-fails
 
 # the a0 constraints with the b0 period; a hunk that needs an offset or fuzz fails the rule
 B0_SDC := $(B0_STAGE)/constraints/func.sdc $(B0_STAGE)/constraints/shift.sdc
@@ -19,3 +22,9 @@ b0-sdc: $(B0_SDC)
 b0-config: $(B0_SDC)
 	signoff validate $(B0_CONFIG)
 	signoff lock
+
+# the a0 layout with 4% of its instances resized must be refused
+b0-touched-fails: $(A0_DEF)
+	mkdir -p $(B0_STAGE)
+	python3 tests/cases/resize_four_percent.py $(A0_DEF) $(B0_STAGE)/resized.def
+	! scripts/eco_touched $(A0_DEF) $(B0_STAGE)/resized.def
