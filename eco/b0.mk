@@ -1,10 +1,17 @@
 B0_STAGE := $(STAGE)/b0
 B0_CONFIG := signoff/knitting_smmu_b0.toml
 
-# the final a0 layout that every round is counted against
+# the routed a0 database before fill, its extraction, and its final layout that every round is counted against
+B0_START ?= $(STAGE)/5_3_eco.odb
+B0_SPEF ?= $(STAGE)/5_3_eco.spef
 A0_DEF ?= $(STAGE)/6_final.def
 
-.PHONY: b0-sdc b0-config b0-touched-fails
+B0_BACKEND := cd $(PROJECT) && STAGE_DIR=$(B0_STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
+B0_ROUND := cd $(PROJECT) && STAGE_DIR=$(B0_STAGE) B0_START=$(B0_START) B0_SPEF=$(B0_SPEF) \
+	B0_SDC=$(B0_STAGE)/constraints/func.sdc DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
+
+.PHONY: b0-sdc b0-config b0-round-1 b0-round-1-placed b0-finish b0-gds b0-touched b0-touched-placed \
+	b0-touched-fails signoff-b0
 
 # the a0 constraints with the b0 period; a hunk that needs an offset or fuzz fails the rule
 B0_SDC := $(B0_STAGE)/constraints/func.sdc $(B0_STAGE)/constraints/shift.sdc
@@ -23,8 +30,46 @@ b0-config: $(B0_SDC)
 	signoff validate $(B0_CONFIG)
 	signoff lock
 
+# round 1: sizing and vt swaps, then hold, legalized around the unchanged cells, every signal net rerouted
+B0_ROUND_1_INPUTS := $(B0_START) $(B0_SPEF) $(B0_SDC) constraints/flow_scan.sdc eco/b0_round_1.tcl flow/corners.tcl
+$(B0_STAGE)/b0_1.odb: $(B0_ROUND_1_INPUTS)
+	$(call stage,$(B0_ROUND) -log $(B0_STAGE)/b0_1.log eco/b0_round_1.tcl)
+
+# the same round stopped before its route, with the repaired placement written out
+$(B0_STAGE)/b0_1_placed.odb $(B0_STAGE)/b0_1_placed.def &: $(B0_ROUND_1_INPUTS)
+	$(call stage,export B0_NO_ROUTE=1 && $(B0_ROUND) -log $(B0_STAGE)/b0_1_placed.log eco/b0_round_1.tcl)
+
+b0-round-1: $(B0_STAGE)/b0_1.odb
+
+b0-round-1-placed: $(B0_STAGE)/b0_1_placed.odb
+
+# the last round stands as the stage's repaired database, so that the a0 fill and stream serve unchanged
+$(B0_STAGE)/5_3_eco.odb: $(B0_STAGE)/b0_1.odb
+	cp $< $@
+
+$(B0_STAGE)/6_final.odb $(B0_STAGE)/6_final.def $(B0_STAGE)/6_final.v &: $(B0_STAGE)/5_3_eco.odb flow/finish.tcl
+	$(call stage,$(B0_BACKEND) -log $(B0_STAGE)/6_finish.log flow/finish.tcl)
+
+$(B0_STAGE)/6_final.gds: $(B0_STAGE)/6_final.def flow/stream_gds.py
+	cd $(PROJECT) && $(PYTHON_EXE) flow/stream_gds.py knitting_smmu $(B0_STAGE)/6_final.def $(B0_STAGE)/6_final.gds \
+		2>&1 | tee $(B0_STAGE)/6_gds.log; exit $${PIPESTATUS[0]}
+
+b0-finish: $(B0_STAGE)/6_final.odb
+
+b0-gds: $(B0_STAGE)/6_final.gds
+
+# instances that the rounds touched, against the a0 layout
+b0-touched: $(A0_DEF) $(B0_STAGE)/6_final.def
+	scripts/eco_touched $(A0_DEF) $(B0_STAGE)/6_final.def
+
+b0-touched-placed: $(A0_DEF) $(B0_STAGE)/b0_1_placed.def
+	scripts/eco_touched $(A0_DEF) $(B0_STAGE)/b0_1_placed.def
+
 # the a0 layout with 4% of its instances resized must be refused
 b0-touched-fails: $(A0_DEF)
 	mkdir -p $(B0_STAGE)
 	python3 tests/cases/resize_four_percent.py $(A0_DEF) $(B0_STAGE)/resized.def
 	! scripts/eco_touched $(A0_DEF) $(B0_STAGE)/resized.def
+
+signoff-b0: $(B0_STAGE)/6_final.odb $(B0_STAGE)/6_final.gds $(B0_SDC) b0-touched b0-touched-fails
+	signoff run $(B0_CONFIG) -j 4 --out $(BUILD)/signoff/knitting_smmu_b0

@@ -1,0 +1,131 @@
+read_db $::env(B0_START)
+set block [ord::get_db_block]
+
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(B0_SDC)
+read_sdc constraints/flow_scan.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# the a0 extraction; the kit has one rule set, which serves both corners
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(B0_SPEF)
+}
+
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      puts "b0 round 1: $stage, $corner corner, [expr {$side eq "max" ? "setup" : "hold"}]"
+      report_checks -path_delay $side -scenes $corner -format slack_only
+    }
+  }
+  report_tns -max
+  report_tns -min
+}
+
+# violating setup endpoints at the slow corner, by unit
+proc report_units {stage} {
+  set units {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -slack_max 0] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set unit [lindex [split $pin "./"] 0]
+    dict incr units $unit
+  }
+  if {$units eq ""} {
+    set units none
+  }
+  puts "b0 round 1: $stage, setup endpoints below zero by unit: $units"
+}
+
+report_corners "before repair"
+report_units "before repair"
+report_checks -path_delay max -scenes slow -path_group aclk -group_path_count 5 -fields {fanout cap slew} \
+  -format full_clock
+
+set before {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+}
+
+# the global router follows every change, since resizing a routed database without it crashed in its callback
+global_route -start_incremental
+
+# sizing and vt swaps only, so that the slot grant and context-state paths of S1 are mended in place. Setup keeps
+# 10 ps and hold 5 ps in hand, because every net is rerouted after the round and its wires will differ from this
+# extraction.
+repair_timing -setup -sequence "vt_swap,sizeup" -skip_buffering -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal -setup_margin 10
+report_corners "after sizing and vt swaps"
+
+# buffering, for long wires that sizing could not mend
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 10 -max_buffer_percent 0.5
+  report_corners "after buffering"
+}
+
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+
+# only new and resized cells move; every unchanged cell is held where it is
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] $x $y]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  if {![dict exists $before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $before $name] master x0 y0
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {$x != $x0 || $y != $y0} {
+    incr moved
+  }
+}
+puts "b0 round 1: $added cells added, $resized resized or swapped, $moved moved, of [dict size $before]"
+report_corners "after repair and legalization, repaired nets estimated"
+report_units "after repair"
+
+# B0_NO_ROUTE=1 stops before the route and writes the repaired placement
+if {[info exists ::env(B0_NO_ROUTE)] && $::env(B0_NO_ROUTE)} {
+  global_route -end_incremental
+  write_db $::env(STAGE_DIR)/b0_1_placed.odb
+  write_def $::env(STAGE_DIR)/b0_1_placed.def
+} else {
+  # every signal net is rerouted from its guides, since an incremental route of a routed database read back
+  # from disk starts from router markers that it cannot clear (run a0-eco-1)
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/b0_1_congestion.rpt
+
+  detailed_route -output_drc $::env(STAGE_DIR)/b0_1_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+  set violations [check_antennas -report_file $::env(STAGE_DIR)/b0_1_antennas.rpt]
+  if {$violations} {
+    error "b0 round 1: $violations antenna violations after detailed route"
+  }
+  write_db $::env(STAGE_DIR)/b0_1.odb
+}
