@@ -159,3 +159,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - not run
      - 8,890
      - ci_place.rst
+   * - b0-prep
+     - 8c44435, routed database of a0-route-5
+     - B0 round 1 to legal placement at 1.111 ns (route not run)
+     - +0.010 at 1.111 ns, repaired nets estimated (-0.045 before), 44 of 71,242 instances touched
+     - 0 (-2.61 before)
+     - +0.005 fast (-0.020 before), 8 hold buffers
+     - not run
+     - not run
+     - not measured
+     - b0_prep.rst

@@ -49,7 +49,7 @@ Each figure names the run that made it. The RTL of every figure below is that of
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (100%), control 20 of 20 | signoff `--only mutants` (bench of this commit) |
 | cells | about 50,000 | 56,090 logic cells at NUM_WALKERS 6, about 12% over | runs/a0_route_3.rst, sizing in runs/a0_sizing.rst |
 | aclk period, A0 | 1.156 ns | -0.12 ps at one endpoint (signoff slack, func, SS, extracted) before the repair stage | runs/a0_route_5.rst |
-| aclk period, B0 | 1.111 ns | trial repair of the routed database: met (+1.26 ps) with 106 of 71,242 cells changed | runs/a0_route_5.rst |
+| aclk period, B0 | 1.111 ns | round 1 before its route: +10.1 ps with 44 of 71,242 instances touched (repaired nets estimated) | runs/b0_prep.rst |
 | hold | clean at both corners | func: clean (+3.07 ps fast, extracted); shift: -35.8 ps at SS on 4 to 5 paths from scan_in | runs/a0_route_5.rst |
 | utilization at floorplan | 56% | 56.0% | runs/a0_route_3.rst |
 | outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | runs/a0_route_3.rst |
@@ -112,6 +112,10 @@ from the first whole signoff run (run a0-route-5), and what the flow now does ab
   184 ps) sit inside the spread of the ungated flip-flops (152 to 185 ps); at the slow corner
   one stream-map group reaches 346 ps against 332 ps for the latest ungated flip-flop. So the
   buffers do not come from one gate group out of balance, and the tree was left as it is.
+- B0 has its constraints, sign-off configuration and round 1, which met 1.111 ns before its
+  route (setup +10.1 ps, hold +5.4 ps, 44 instances touched, on the A0 extraction with the
+  repaired nets estimated; run b0-prep). The round's route, fill and GDS and the sign-off of
+  B0 have not been run.
 - CI takes about 27 minutes on four cores against the 20 that the statement of work aims at.
   Global placement with its repair takes 15 to 16 minutes of it, and the floorplan check, the
   early run's tap rule and the constrained check keep detailed placement in CI (run ci-place).
@@ -148,6 +152,13 @@ more than half of the run.
 | `make eco-null` | the repair stage with no repair, to judge its route on an unchanged database |
 | `make router-markers` | the router's own checker on the routed database as read back, in eight tiles |
 | `make b0-trial` | repair of the routed database against the B0 period, without writing it |
+| `make b0-sdc` | the B0 constraints: eco/b0_sdc.patch applied to copies of func.sdc and shift.sdc |
+| `make b0-config` | the B0 sign-off configuration read by signoff, and the lock |
+| `make b0-round-1` | B0 round 1 on the repaired A0 database, with its full reroute |
+| `make b0-round-1-placed` | the same round stopped before its route (`B0_NO_ROUTE=1`) |
+| `make b0-finish b0-gds` | fill, netlist and GDS of the B0 database, by the A0 scripts |
+| `make b0-touched`, `make b0-touched-fails` | instances the B0 rounds touched against A0 (at most 3%), and a 4% resize refused |
+| `make signoff-b0` | signoff on the B0 database with signoff/knitting_smmu_b0.toml |
 | `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC of the final database |
 | `make signoff` | every result to GDS, the own scripts beside their bad inputs, then `signoff run` |
 | `make clock-skew`, `make clock-skew-fails` | SRAM clock pins against their flip-flops, and the script refusing a mis-clocked SRAM |
