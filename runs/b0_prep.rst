@@ -124,6 +124,9 @@ A copy with one context-table macro turned from FN to N was refused the same way
 B0 configuration
 ----------------
 
+With one context line of the patch changed, ``make b0-sdc`` stopped with ``Hunk #1 FAILED at
+1.`` and left no copies behind.
+
 ``signoff validate`` reads signoff/knitting_smmu_b0.toml without error and ``signoff lock``
 passes. ``signoff run signoff/knitting_smmu_b0.toml --only lock,sdc,exceptions`` passes lock
 and stops sdc and exceptions with ``files.odb: there is no file
