@@ -3,8 +3,11 @@ Run a0-route-6: the frozen netlist rebuilt with the closure fixes
 
 This run takes the frozen netlist (8c44435) from the floorplan to GDS again, with the fixes
 that the first whole signoff run (run a0-route-5) called for. Each fix sits in the stage where
-its fault arises. The flow is that of commit 197c411, at eight threads. This record covers
-placement, the tree and global route; detailed route had not ended when it was written.
+its fault arises. The flow is that of commit 197c411, at eight threads. The repair stage was
+not run: its repair_design would change the cells of the slew misses below, and any change
+there reroutes every net (run a0-eco-1), which did not fit in the session. Fill, GDS and the
+sign-off run were therefore made from the detailed-routed database directly, in a stage folder
+of their own (build/e/flow/routed), and the figures below say so.
 
 Changes against run a0-route-5
 ------------------------------
@@ -133,3 +136,29 @@ The gated groups lie inside the spread of the ungated flip-flops at the fast cor
 is judged, so the buffers do not come from a gate group out of balance, and the tree was left
 as it is. In this run the hold buffers rose to 3,654; 1,540 chains now start at a flip-flop
 output (1,279 before), and the scan inputs' first links are repaired too.
+
+Detailed route
+--------------
+
+Detailed route converged to no marker in seven passes, in 3 h 16 min (23.4 GB at its peak)::
+
+    pass   minutes   markers
+       0      55      22,469
+       1      70       2,567
+       2      44       1,580
+       3      22          47
+       4       1           2
+       5       0           2
+       6       3           0
+
+Extraction of the routed database, read with both SDCs of the flow::
+
+    check: slow max   aclk   24.35
+    check: fast min   aclk    2.98
+    tns max 0.00
+    tns min 0.00
+
+Setup came out 10.6 ps below the global-route estimate (34.93 ps), inside the 30 ps margin.
+45 pins broke the 320 ps slew limit at the slow corner (348.5 ps at place6202/A); most hang on
+net6204, which a BUFx10 drives to 80 loads, and the rest are a NOR2x1 and three flip-flops with
+four or five loads each. Global-route repair saw them just under the limit on estimated wires.
