@@ -11,16 +11,16 @@ answered with SLVERR. Software programs it over APB4 on its own clock. The block
 in ASAP7 as one flat level, `knitting_smmu`, with 12 SRAM macros, for 865 MHz (A0) and
 900 MHz by timing ECO (B0).
 
-![routed A0 database of the frozen RTL, run a0-route-5](runs/a0_route_5_final.png)
+![routed A0 database of the frozen RTL, run a0-route-6](runs/a0_route_6_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit 8c44435 (see below). Run
-a0-route-5 took the frozen netlist to a detailed route with no router marker, fill and a GDS,
-and the first whole signoff run on it (SIGNOFF FAIL, 17 passed) left five checks open once
-the pending rows it passed were removed: routing and lvs on one open net, parasitics,
-electrical and slack; `signoff/pending` lists each with its figure, and runs/signoff.csv
-(written by `signoff run --record`) keeps that run's figures. The figures
-below come from the flow of commit 4ba844d unless a row says otherwise; the repair stage meant
-to mend the open items (flow/eco.tcl) has not yet given a database (see What is open).
+a0-route-6 (flow of commit 197c411) rebuilt the frozen netlist with the fixes that the first
+whole signoff run (run a0-route-5) called for, to a detailed route with no router marker,
+fill and a GDS. Its signoff run (on the detailed-routed database, before the repair stage)
+passes slack in `func` and `shift` at every corner and leaves routing, lvs and parasitics on
+one open net and electrical on 35 slew misses at SS; `signoff/pending` lists each with its
+figure, and runs/signoff.csv (written by `signoff run --record`) keeps that run's figures. The
+figures below come from run a0-route-6 unless a row names another run.
 
 RTL freeze
 ----------
@@ -48,17 +48,17 @@ Each figure names the run that made it. The RTL of every figure below is that of
 | line and branch coverage | 90% | 99.3% lines, 99.0% branches | signoff `--only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (100%), control 20 of 20 | signoff `--only mutants` (bench of this commit) |
 | cells | about 50,000 | 56,090 logic cells at NUM_WALKERS 6, about 12% over | runs/a0_route_3.rst, sizing in runs/a0_sizing.rst |
-| aclk period, A0 | 1.156 ns | -0.12 ps at one endpoint (signoff slack, func, SS, extracted) before the repair stage | runs/a0_route_5.rst |
+| aclk period, A0 | 1.156 ns | met: signoff slack passes in func and shift at SS, TT and FF (+24.35 ps at SS on the flow's extraction) | runs/a0_route_6.rst |
 | aclk period, B0 | 1.111 ns | round 1 before its route: +10.1 ps with 44 of 71,242 instances touched (repaired nets estimated) | runs/b0_prep.rst |
-| hold | clean at both corners | func: clean (+3.07 ps fast, extracted); shift: -35.8 ps at SS on 4 to 5 paths from scan_in | runs/a0_route_5.rst |
+| hold | clean at both corners | clean in func and shift (signoff slack; +2.98 ps fast on the flow's extraction) | runs/a0_route_6.rst |
 | utilization at floorplan | 56% | 56.0% | runs/a0_route_3.rst |
 | outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | runs/a0_route_3.rst |
-| SLVT share | at most 28% (20% planned in A0) | 7.6% of final cells (`make slvt-share-final`) | runs/a0_route_5.rst |
+| SLVT share | at most 28% (20% planned in A0) | 7.5% of final cells (4,990 of 66,624, scripts/slvt_share) | runs/a0_route_6.rst |
 | static IR drop | 3% per rail | VDD 2.04%, VSS 1.86% (signoff ir) | runs/a0_route_5.rst |
 | power | reported | 78.9 mW at the typical corner (signoff power; 20.3 mW of it the SRAMs' locked figures) | runs/a0_route_5.rst |
-| DRC, LVS, antennas | clean | DRC deck clean on its 68 sampled windows; router: no marker; antennas clean; LVS: one open net (net5948) | runs/a0_route_5.rst |
-| scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist | runs/a0_route_5.rst |
-| SRAM clock pins | balanced against their flip-flops (30 ps) | -17.6 to +21.0 ps on extracted parasitics (`make clock-skew`) | runs/a0_route_5.rst |
+| DRC, LVS, antennas | clean | router: no marker; antennas clean; LVS: one open net (net5900); DRC deck: see runs/a0_route_6.rst | runs/a0_route_6.rst |
+| scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist (scripts/scan_shift) | runs/a0_route_6.rst |
+| SRAM clock pins | balanced against their flip-flops (30 ps) | -15.2 to +19.6 ps on extracted parasitics (scripts/clock_skew.tcl) | runs/a0_route_6.rst |
 
 What is closed
 --------------
@@ -83,35 +83,31 @@ What is closed
 What is open
 ------------
 
-Every open sign-off item is listed in `signoff/pending` with its reason. The main ones, all
-from the first whole signoff run (run a0-route-5), and what the flow now does about each:
+Every open sign-off item is listed in `signoff/pending` with its reason. From the signoff run
+of run a0-route-6:
 
-- One open net: net5948's wire ended 88 nm short of a stall-queue SRAM address pin, although
-  the router ended with no marker (routing, lvs and parasitics). The pins of mirrored macros
-  sat 32 nm off the M5 tracks and each needed an M4 stub, one of which the router left out;
-  the macro stage now puts them on the tracks (runs/a0_eco_1.rst).
-- Slew: synthesis left one tie cell of each kind driving 269 and 310 pins across the die
-  (electrical, worst 11.9 ns). Each constant input now gets its own tie cell after global
-  placement.
-- Slack: setup in `func` missed by 0.12 ps at one endpoint, and hold in `shift` by up to 36 ps
-  on the paths from `scan_in` to each chain's first flip-flop, which functional timing leaves
-  out. The flow now reads a second SDC that times those inputs for hold, and repairs setup in
-  the tree and global-route stages with 30 ps in hand, the largest loss measured from global
-  route to extraction at a near-critical endpoint being 32 ps.
-- Run a0-route-6 rebuilds the frozen netlist with these changes; none of them has yet been
-  judged by signoff.
-- The repair stage (flow/eco.tcl, now in the path to the final database) keeps the routed
-  database when its repairs change nothing, and otherwise reroutes every signal net from its
-  guides: an incremental route of a routed database read back from disk starts from 783 router
-  markers that it cannot clear, even on a null change (runs/a0_eco_1.rst). A route of the
-  stage on a null or real change has not yet been run, so it is not yet shown clean.
-- Hold buffers: 3,137 in run a0-route-5 (2,981 after the tree, 156 at global route). Their
-  chains start at flip-flop outputs (1,279, most ending on scan inputs) and at input ports or
-  their buffers (967, behind which sit 779 of the 810 AO21 inputs), whose budgets start at the mean
-  clock arrival with no minimum delay. At the fast corner the 71 clock-gate groups (152 to
-  184 ps) sit inside the spread of the ungated flip-flops (152 to 185 ps); at the slow corner
-  one stream-map group reaches 346 ps against 332 ps for the latest ungated flip-flop. So the
-  buffers do not come from one gate group out of balance, and the tree was left as it is.
+- One open net (routing, lvs and parasitics): net5900 ends short of the address pin
+  waddr_in[5] on the east edge of the mirrored stall-queue macro of bank 0, the same edge as
+  net5948 in run a0-route-5. The router wrote the M4 wire from a via 336 nm east of the pin but
+  not the stub to the pin, and reported no marker, although its guide covers the pin. Putting
+  the mirrored macros' pins on the M5 tracks did not cure it, so the cause lies inside the
+  router and is not yet found (runs/a0_eco_1.rst, runs/a0_route_6.rst).
+- Slew (electrical): 35 pins at SS, 19 at TT and 29 at FF exceed the 320 ps limit by up to
+  28.5 ps, most on one BUFx10 net with 80 loads that global-route repair left just under the
+  limit on estimated wires. The constant nets of run a0-route-5 are mended (593 tie cells).
+- The repair stage (flow/eco.tcl, in the path to the final database) would mend the slews,
+  but any change there reroutes every signal net from its guides, because an incremental
+  route of a routed database read back from disk starts from 783 router markers that it
+  cannot clear, even on a null change (runs/a0_eco_1.rst). That reroute takes about as long as
+  detailed route (3 h 16 min in run a0-route-6) and has not yet been run, on a null or a real
+  change, so the stage is not yet shown clean, and the signoff figures above come from the
+  detailed-routed database filled directly.
+- Hold buffers: 3,654 in run a0-route-6 (3,329 after the tree, 325 at global route), against
+  3,137 in run a0-route-5. Their chains start at flip-flop outputs (1,540, most ending on scan
+  inputs) and at input ports or their buffers, whose budgets start at the mean clock arrival
+  with no minimum delay. At the fast corner the 71 clock-gate groups (152 to 184 ps) sit inside
+  the spread of the ungated flip-flops (152 to 185 ps, run a0-route-5), so the buffers do not
+  come from one gate group out of balance, and the tree was left as it is.
 - B0 has its constraints, sign-off configuration and round 1, which met 1.111 ns before its
   route (setup +10.1 ps, hold +5.4 ps, 44 instances touched, on the A0 extraction with the
   repaired nets estimated; run b0-prep). The round's route, fill and GDS and the sign-off of
