@@ -28,8 +28,10 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # repair on global-route parasitics, with the moved cells rerouted incrementally
+# extracted slews came out up to 9% above this estimate on long nets (35 pins over the limit at SS, run
+# a0-route-6), so slew is repaired with 15% in hand
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_design
+repair_design -slew_margin 15
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -94,7 +94,7 @@ set group_width [expr {$table_width + 2 * $channel + 4 * $queue_width + 1.728}]
 set spine_middle [expr {$way1_x + $tlb_width + $spine / 2.0}]
 set group_x [expr {$spine_middle - $group_width / 2.0}]
 set queue_y [expr {$middle_y - 2 * $halo - 1.0 - $queue_height}]
-if {$queue_y < 0} {
+if {$queue_y < 2.16} {
   error [format "macros: the south band is %.1f um high, too low for the stall queues" $south_height]
 }
 foreach inst $table k {0 1 2} {
@@ -103,8 +103,13 @@ foreach inst $table k {0 1 2} {
 set x [expr {$group_x + $table_width + $channel}]
 put [lindex $queues 0] $x $queue_y R0
 put [lindex $queues 1] [expr {$x + $queue_width + 0.864}] $queue_y MY
+# bank 1 sits one 2.16 um step lower, so that the pins of the two banks that face each other across the channel
+# are on different m4 tracks. Level, each shared address net had one straight m4 wire from pin to pin with a via
+# on it, and the router left out the piece between a bank 0 pin and that via in two of three such wires, with no
+# marker (runs a0-route-5 and a0-route-6).
+set bank_1_y [expr {$queue_y - 2.16}]
 set x [expr {$x + 2 * $queue_width + 0.864 + $channel}]
-put [lindex $queues 2] $x $queue_y R0
-put [lindex $queues 3] [expr {$x + $queue_width + 0.864}] $queue_y MY
+put [lindex $queues 2] $x $bank_1_y R0
+put [lindex $queues 3] [expr {$x + $queue_width + 0.864}] $bank_1_y MY
 
 write_db $::env(STAGE_DIR)/2_2_macros.odb
