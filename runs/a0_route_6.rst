@@ -162,3 +162,80 @@ Setup came out 10.6 ps below the global-route estimate (34.93 ps), inside the 30
 45 pins broke the 320 ps slew limit at the slow corner (348.5 ps at place6202/A); most hang on
 net6204, which a BUFx10 drives to 80 loads, and the rest are a NOR2x1 and three flip-flops with
 four or five loads each. Global-route repair saw them just under the limit on estimated wires.
+
+Sign-off
+--------
+
+``signoff run signoff/knitting_smmu.toml -D variant=final -j 8 --record``, with ``final``
+pointing at the stage folder that holds the fill and GDS of the detailed-routed database::
+
+    PASS  slack        48 of 48 items passed
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 35 pins over; worst place4928/A 0.3406 ns (at most 0.32)
+            fail slew/func/FF: 29 pins over; worst place6202/A 0.3485 ns (at most 0.32)
+    FAIL  routing      5 of 6 items passed
+            fail opens: 1 of 68427 signal nets open: net5900 (u_stall_queue.g_bank[0].u_low.u_macro/waddr_in[5]
+            on M4 at 79.500 40.668 um does not reach place5900/Y)
+    FAIL  lvs          6 of 7 items passed
+    FAIL  parasitics   0 of 3 items passed
+    PASS  drc          3 of 3 items passed     (68 of 336 windows)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - a0-route-5
+     - a0-route-6
+   * - slack, func setup at SS
+     - -0.12 ps
+     - pass
+   * - slack, shift hold at SS
+     - -35.8 ps
+     - pass
+   * - electrical, slew
+     - 9 to 12 ns on the two constant nets, 0.32 to 0.39 ns on 57 to 61 pins
+     - 0.34 to 0.35 ns on 19 to 35 pins
+   * - routing, lvs, parasitics
+     - net5948 open
+     - net5900 open
+   * - other checks
+     - pass
+     - pass (rtl, goals and record: see below)
+
+The project's own scripts on this final database: ``scripts/clock_skew.tcl`` with the
+extraction of the routed database (SRAM clock pins -15.2 to +19.6 ps from their data
+flip-flops, CLOCK SKEW PASS; a TLB way clocked ahead of the tree refused), ``scripts/scan_shift``
+(all 16 chains shift; a cut link refused), ``scripts/slvt_share`` (4,990 of 66,624 cells, 7.5%).
+The hand-off views were not rebuilt for this run.
+
+Open net
+--------
+
+net5900 ends short of the address pin waddr_in[5] of the bank 0 queue macro that is placed
+mirrored, on its east edge, the edge where net5948 was open in run a0-route-5. That pin now
+lies on an M5 track, so the track phase of run a0-eco-1 was not the cause. The wire again
+starts at a via east of the pin (``NEW M4 ( 79836 40668 ) ( 94044 * )``), 336 nm away, and the
+piece from the pin to that via is missing, while the guide covers the pin
+(``79230 40470 79800 41040 M4``) and the router reported no marker. Of the nets that join the
+bank 0 and bank 1 queue macros, which face each other across a channel, 7 to 8 in each run
+were routed; 3 of them (2 in a0-route-5, 1 here) ran as one straight M4 wire from pin to pin
+with a via on it, and 2 of those 3 lost the piece between the bank 0 pin and the via. So the
+router's fault shows where two same-net pins face each other on one M4 track. The macro stage
+now puts bank 1 one 2.16 um step lower, so that no two facing pins share a track
+(commit 95bd92f, checked through placement, not yet routed).
+
+Slew misses
+-----------
+
+The 35 pins over the slew limit at SS hang on nets that global-route repair judged on
+estimated wires; extraction came out up to 9% above the limit. The global-route stage now runs
+repair_design with a 15% slew margin (commit 95bd92f, not yet routed). The repair stage of
+this flow would mend them on the routed database, at the cost of rerouting every net.
+
+Not run
+-------
+
+- The repair stage (``make eco``), on a null or a real change: the reroute that any change
+  there brings takes about as long as detailed route.
+- The hand-off views of this database.
+- The flow of commit 95bd92f (bank 1 one step lower, slew margin) beyond placement.
