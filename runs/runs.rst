@@ -169,3 +169,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - not run
      - not measured
      - b0_prep.rst
+   * - a0-route-6
+     - 8c44435, tie cells, scan-input hold, 30 ps setup margin, macro pins on tracks
+     - detailed route (converged), fill, GDS, whole signoff run (repair stage not run)
+     - +0.024 extracted; signoff slack passes
+     - 0
+     - +0.003 fast extracted; func and shift pass in signoff; 3,654 hold buffers
+     - 0
+     - 0 router markers; 1 open net (net5900)
+     - 18,056 after the tree
+     - a0_route_6.rst

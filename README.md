@@ -68,15 +68,15 @@ What is closed
 - Full RTL, frozen, and the self-checking bench with its reference model: every run passes.
 - Constraints for `func` and `shift`, synthesis, floorplan, macro and pin placement, taps,
   power grid to M9, scan flip-flop swap and stitching, placement, clock tree, global and
-  detailed route, fill and GDS, all as the project's own Tcl stages (flow/); run a0-route-5
-  went through all of them, and detailed route converged to no marker in five passes.
-- On the routed database of run a0-route-5, signoff's lock, size, structure, design,
-  crossings, equiv, rtl, gatesim, mutants, grid, coverage, bench, exceptions, constrained,
-  sdc, macros, placement, antenna, power, corners, clocks, ir, drc (on the deck's 68 sampled
-  windows), goals and record pass (static IR drop 2.04% on VDD, 1.86% on VSS; 78.9 mW).
+  detailed route, fill and GDS, all as the project's own Tcl stages (flow/); run a0-route-6
+  went through all of them, and detailed route converged to no marker in seven passes.
+- On the detailed-routed database of run a0-route-6, signoff's lock, size, placement,
+  structure, design, equiv, crossings, slack (func and shift, SS, TT and FF), corners, grid,
+  power, bench, coverage, ir, macros, gatesim, drc (on the deck's 68 sampled windows), mutants,
+  exceptions, clocks, constrained and sdc pass.
 - The project's own scripts pass on that final database, each beside the bad input it must
   refuse: clock skew at the SRAM clock pins and port registers, scan shift through all 16
-  chains, the SLVT share, and the hand-off views.
+  chains and the SLVT share (run a0-route-6); the hand-off views were built for run a0-route-5.
 - B0 trial on the detailed-routed database: 1.111 ns met with 106 of 71,242 cells changed.
 - Coverage is in CI through signoff's function checks.
 
