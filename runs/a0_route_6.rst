@@ -179,6 +179,27 @@ pointing at the stage folder that holds the fill and GDS of the detailed-routed 
     FAIL  lvs          6 of 7 items passed
     FAIL  parasitics   0 of 3 items passed
     PASS  drc          3 of 3 items passed     (68 of 336 windows)
+    FAIL  rtl          4 of 6 items passed
+            fail registers: 1935 of 10558 registers' next states differ from the RTL: u_regs.drain_start,
+            u_lookup.next_ticket_q[0], ... and 1930 more
+            fail macros: 14 of 1567 macro inputs differ from the RTL: u_walk_cache.u_sram.u_macro/wd_in[0], ...
+    SIGNOFF FAIL knitting_smmu (not signed off): 23 passed; failed: rtl, routing, lvs, parasitics;
+    open: electrical
+
+Static IR drop was 2.04% on VDD and 1.85% on VSS, and power 79.0 mW at the typical corner
+(23 passed checks in all).
+
+The rtl failure is new. In run a0-route-5 the same points (1,958 of them, behind registers that
+synthesis merged) could not be proved and rested on random cycles, which passed; equiv, which
+compares the final netlist with the synthesized one, passes in both runs. The netlist of this
+run differs from that of a0-route-5 in its 577 tie cells (one a load), its extra hold buffers
+and its repair. The macro inputs that fail are the context table's and the walk cache's
+write-data bits that the RTL ties to a constant, so they are driven by the new tie cells.
+repair_tie_fanout names each new tie cell after its load, and twelve of them carry a flip-flop's
+name with its $_DFF suffix (``u_aclk_reset.rst_n$_DFF_PN0__6756``). Whether the check matches
+these names to registers is not yet known: the rtl check is being run again on a copy of this
+database with every tie cell renamed (tie_hi_N, tie_lo_N), and on the database of a0-route-5
+as a control.
 
 .. list-table::
    :header-rows: 1
@@ -198,9 +219,12 @@ pointing at the stage folder that holds the fill and GDS of the detailed-routed 
    * - routing, lvs, parasitics
      - net5948 open
      - net5900 open
+   * - rtl
+     - pass (1,958 of 33,819 points on random cycles)
+     - fail: 1,935 of 10,558 registers and 14 macro inputs differ
    * - other checks
      - pass
-     - pass (rtl, goals and record: see below)
+     - pass
 
 The project's own scripts on this final database: ``scripts/clock_skew.tcl`` with the
 extraction of the routed database (SRAM clock pins -15.2 to +19.6 ps from their data

@@ -18,7 +18,8 @@ a0-route-6 (flow of commit 197c411) rebuilt the frozen netlist with the fixes th
 whole signoff run (run a0-route-5) called for, to a detailed route with no router marker,
 fill and a GDS. Its signoff run (on the detailed-routed database, before the repair stage)
 passes slack in `func` and `shift` at every corner and leaves routing, lvs and parasitics on
-one open net and electrical on 35 slew misses at SS; `signoff/pending` lists each with its
+one open net, electrical on 35 slew misses at SS, and rtl, which now reports 1,935 registers
+whose next states differ (cause not yet found, see What is open); `signoff/pending` lists each with its
 figure, and runs/signoff.csv (written by `signoff run --record`) keeps that run's figures. The
 figures below come from run a0-route-6 unless a row names another run.
 
@@ -54,8 +55,8 @@ Each figure names the run that made it. The RTL of every figure below is that of
 | utilization at floorplan | 56% | 56.0% | runs/a0_route_3.rst |
 | outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | runs/a0_route_3.rst |
 | SLVT share | at most 28% (20% planned in A0) | 7.5% of final cells (4,990 of 66,624, scripts/slvt_share) | runs/a0_route_6.rst |
-| static IR drop | 3% per rail | VDD 2.04%, VSS 1.86% (signoff ir) | runs/a0_route_5.rst |
-| power | reported | 78.9 mW at the typical corner (signoff power; 20.3 mW of it the SRAMs' locked figures) | runs/a0_route_5.rst |
+| static IR drop | 3% per rail | VDD 2.04%, VSS 1.85% (signoff ir) | runs/a0_route_6.rst |
+| power | reported | 79.0 mW at the typical corner (signoff power, on the SRAMs' locked figures) | runs/a0_route_6.rst |
 | DRC, LVS, antennas | clean | router: no marker; antennas clean; LVS: one open net (net5900); DRC deck: see runs/a0_route_6.rst | runs/a0_route_6.rst |
 | scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist (scripts/scan_shift) | runs/a0_route_6.rst |
 | SRAM clock pins | balanced against their flip-flops (30 ps) | -15.2 to +19.6 ps on extracted parasitics (scripts/clock_skew.tcl) | runs/a0_route_6.rst |
@@ -73,7 +74,7 @@ What is closed
 - On the detailed-routed database of run a0-route-6, signoff's lock, size, placement,
   structure, design, equiv, crossings, slack (func and shift, SS, TT and FF), corners, grid,
   power, bench, coverage, ir, macros, gatesim, drc (on the deck's 68 sampled windows), mutants,
-  exceptions, clocks, constrained and sdc pass.
+  exceptions, clocks, constrained, sdc and goals pass (SIGNOFF FAIL, 23 passed).
 - The project's own scripts pass on that final database, each beside the bad input it must
   refuse: clock skew at the SRAM clock pins and port registers, scan shift through all 16
   chains and the SLVT share (run a0-route-6); the hand-off views were built for run a0-route-5.
@@ -92,6 +93,10 @@ of run a0-route-6:
   not the stub to the pin, and reported no marker, although its guide covers the pin. Putting
   the mirrored macros' pins on the M5 tracks did not cure it, so the cause lies inside the
   router and is not yet found (runs/a0_eco_1.rst, runs/a0_route_6.rst).
+- rtl: 1,935 of 10,558 registers and 14 macro inputs are reported as differing from the RTL.
+  They are the points that rested on random cycles and passed in run a0-route-5; equiv
+  against the synthesized netlist passes. The new tie cells, named after their loads, are the
+  main netlist difference; a probe with them renamed is not yet judged (runs/a0_route_6.rst).
 - Slew (electrical): 35 pins at SS, 19 at TT and 29 at FF exceed the 320 ps limit by up to
   28.5 ps, most on one BUFx10 net with 80 loads that global-route repair left just under the
   limit on estimated wires. The constant nets of run a0-route-5 are mended (593 tie cells).
