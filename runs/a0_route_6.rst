@@ -192,7 +192,7 @@ Static IR drop was 2.04% on VDD and 1.85% on VSS, and power 79.0 mW at the typic
 The rtl failure is new. In run a0-route-5 the same points (1,958 of them, behind registers that
 synthesis merged) could not be proved and rested on random cycles, which passed; equiv, which
 compares the final netlist with the synthesized one, passes in both runs. The netlist of this
-run differs from that of a0-route-5 in its 577 tie cells (one a load), its extra hold buffers
+run differs from that of a0-route-5 in its 577 tie cells (one for each load), its extra hold buffers
 and its repair. The macro inputs that fail are the context table's and the walk cache's
 write-data bits that the RTL ties to a constant, so they are driven by the new tie cells.
 repair_tie_fanout names each new tie cell after its load, and twelve of them carry a flip-flop's
