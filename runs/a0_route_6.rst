@@ -189,42 +189,35 @@ pointing at the stage folder that holds the fill and GDS of the detailed-routed 
 Static IR drop was 2.04% on VDD and 1.85% on VSS, and power 79.0 mW at the typical corner
 (23 passed checks in all).
 
-The rtl failure is new. In run a0-route-5 the same points (1,958 of them, behind registers that
-synthesis merged) could not be proved and rested on random cycles, which passed; equiv, which
-compares the final netlist with the synthesized one, passes in both runs. The netlist of this
-run differs from that of a0-route-5 in its 577 tie cells (one for each load), its extra hold buffers
-and its repair. The macro inputs that fail are the context table's and the walk cache's
-write-data bits that the RTL ties to a constant, so they are driven by the new tie cells.
-repair_tie_fanout names each new tie cell after its load, and twelve of them carry a flip-flop's
-name with its $_DFF suffix (``u_aclk_reset.rst_n$_DFF_PN0__6756``). Whether the check matches
-these names to registers is not yet known: the rtl check is being run again on a copy of this
-database with every tie cell renamed (tie_hi_N, tie_lo_N), and on the database of a0-route-5
-as a control.
+The rtl failure is new, and it does not come from this run's netlist. The check was run again
+with ``--only rtl``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - a0-route-5
-     - a0-route-6
-   * - slack, func setup at SS
-     - -0.12 ps
-     - pass
-   * - slack, shift hold at SS
-     - -35.8 ps
-     - pass
-   * - electrical, slew
-     - 9 to 12 ns on the two constant nets, 0.32 to 0.39 ns on 57 to 61 pins
-     - 0.34 to 0.35 ns on 19 to 35 pins
-   * - routing, lvs, parasitics
-     - net5948 open
-     - net5900 open
-   * - rtl
-     - pass (1,958 of 33,819 points on random cycles)
-     - fail: 1,935 of 10,558 registers and 14 macro inputs differ
-   * - other checks
-     - pass
-     - pass
+   * - Database
+     - Checkout
+     - rtl
+   * - a0-route-6, every tie cell renamed (tie_hi_N, tie_lo_N)
+     - this session's
+     - fail, the same 1,935 registers and 14 macro inputs
+   * - a0-route-5
+     - this session's
+     - fail, the same
+   * - a0-route-5
+     - commit 5f4fe94 (before this session's bench change)
+     - fail, the same
+   * - a0-route-5
+     - commit 571dd05, whose run passed rtl in the previous session
+     - fail, the same
+
+In every run one register, u_regs.drain_start, is reported as differing
+(``differs registers u_regs.drain_start`` in points.txt), and the other points are those behind
+registers that synthesis merged, which the earlier run let rest on random cycles. The same
+inputs thus gave a pass then and a fail now. equiv (the final netlist against the synthesized
+one) and gatesim (the bench on the final netlist, its sync runs included) pass. Whether
+drain_start really differs from the RTL, or the check's random cycles differ between the two
+runs, is not yet settled; the row in signoff/pending says so.
 
 The project's own scripts on this final database: ``scripts/clock_skew.tcl`` with the
 extraction of the routed database (SRAM clock pins -15.2 to +19.6 ps from their data

@@ -19,7 +19,8 @@ whole signoff run (run a0-route-5) called for, to a detailed route with no route
 fill and a GDS. Its signoff run (on the detailed-routed database, before the repair stage)
 passes slack in `func` and `shift` at every corner and leaves routing, lvs and parasitics on
 one open net, electrical on 35 slew misses at SS, and rtl, which now reports 1,935 registers
-whose next states differ (cause not yet found, see What is open); `signoff/pending` lists each with its
+whose next states differ and fails the same way on the database that passed it before (see
+What is open); `signoff/pending` lists each with its
 figure, and runs/signoff.csv (written by `signoff run --record`) keeps that run's figures. The
 figures below come from run a0-route-6 unless a row names another run.
 
@@ -93,10 +94,12 @@ of run a0-route-6:
   not the stub to the pin, and reported no marker, although its guide covers the pin. Putting
   the mirrored macros' pins on the M5 tracks did not cure it, so the cause lies inside the
   router and is not yet found (runs/a0_eco_1.rst, runs/a0_route_6.rst).
-- rtl: 1,935 of 10,558 registers and 14 macro inputs are reported as differing from the RTL.
-  They are the points that rested on random cycles and passed in run a0-route-5; equiv
-  against the synthesized netlist passes. The new tie cells, named after their loads, are the
-  main netlist difference; a probe with them renamed is not yet judged (runs/a0_route_6.rst).
+- rtl: 1,935 of 10,558 registers and 14 macro inputs are reported as differing from the RTL,
+  one of them (u_regs.drain_start) as a real difference and the rest the points behind merged
+  registers. The database of run a0-route-5 with the checkout that passed rtl in its first
+  signoff run now fails the same way, so the same inputs gave a pass then and a fail now;
+  equiv and gatesim pass. Whether drain_start really differs is not yet settled
+  (runs/a0_route_6.rst).
 - Slew (electrical): 35 pins at SS, 19 at TT and 29 at FF exceed the 320 ps limit by up to
   28.5 ps, most on one BUFx10 net with 80 loads that global-route repair left just under the
   limit on estimated wires. The constant nets of run a0-route-5 are mended (593 tie cells).
