@@ -179,3 +179,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - 0 router markers; 1 open net (net5900)
      - 18,056 after the tree
      - a0_route_6.rst
+   * - a0-route-7
+     - 8c44435, bank 1 one step lower, 15% slew margin at global route
+     - global route (detailed route not started)
+     - +0.035 at global route after repair
+     - 0
+     - +0.008 fast at global route, 3,652 hold buffers
+     - 0
+     - not run
+     - 18,051 after the tree
+     - a0_route_7.rst
