@@ -100,6 +100,10 @@ of run a0-route-6:
   signoff run now fails the same way, so the same inputs gave a pass then and a fail now;
   equiv and gatesim pass. Whether drain_start really differs is not yet settled
   (runs/a0_route_6.rst).
+- Run a0-route-7 (flow of commit 95bd92f) carries the next fixes for both: bank 1 of the stall
+  queues one 2.16 um step lower, so that facing pins no longer share an M4 track, and slew
+  repaired with a 15% margin at global route. It has reached global route (setup +35.31 ps,
+  hold +7.63 ps, no overflow); detailed route and signoff have not been run.
 - Slew (electrical): 35 pins at SS, 19 at TT and 29 at FF exceed the 320 ps limit by up to
   28.5 ps, most on one BUFx10 net with 80 loads that global-route repair left just under the
   limit on estimated wires. The constant nets of run a0-route-5 are mended (593 tie cells).
