@@ -949,7 +949,7 @@ module rtl_cosim_tb;
     $display("rtl_cosim: downstream reads %0d, writes %0d, walk reads %0d, upstream responses %0d", reads_issued,
              writes_issued, walk_reads, up_responses);
     if (mismatch) begin
-      $display("RTL COSIM FAIL cycle %0d %s rtl %h netlist %h", mismatch_cycle, mismatch_signal,
+      $display("RTL COSIM FAIL cycle %0d %s rtl %0h netlist %0h", mismatch_cycle, mismatch_signal,
                mismatch_rtl, mismatch_gate);
       $fatal(1);
     end
