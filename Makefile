@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/skew.mk
 include eco/b0.mk
+include tests/cosim.mk
 
 
 check-lock:
@@ -45,6 +46,7 @@ xprop-fails: $(XPROP_DIR)/xprop.vvp
 # every result from a clean checkout to GDS, the project's own scripts on the final database, then every check
 # of signoff; each own script runs beside the bad input it must refuse
 signoff: views scan-shift scan-shift-fails clock-skew clock-skew-fails slvt-share-final slvt-share-fails \
+		rtl-cosim rtl-cosim-fails \
 		xprop xprop-fails check-floorplan check-floorplan-fails check-constrained-fails
 	signoff run $(CONFIG) -j 4 --record
 

@@ -135,6 +135,18 @@ change about a thousand register-file bits behind them (``u_regs.cmd_context`` a
 covers instead. Synthesis keeps the RTL's state encodings (``-nofsm``), because the register bridge's state,
 recoded to one-hot, left 1,943 registers unmatched.
 
+Since run a0-route-6 the ``rtl`` check fails on ``u_regs.drain_start``. Its verdict is not stable. With the same
+database, netlist and RTL (equal digests) it passed once, with ``drain_start``, ``sync_state`` and ``sync_settle``
+unmatched and resting on the random cycles, and it fails in every later run, with them matched and
+``drain_start`` judged by a SAT witness in which ``u_regs.target``, which is listed under ``[[retimed]]`` and has
+no partner in the netlist, is free on each side. By the check's own rule, what a listed register feeds rests on
+the random cycles, so the failure is taken as the tool's and stays open in ``signoff/pending``. In its place
+``make rtl-cosim`` simulates the RTL and the final netlist side by side (Verilator, two-state, cell models built
+from the ASAP7 Liberty functions) for 400,000 ``aclk`` cycles from reset, with SYNC writes, TLBI commands,
+stalls, both resets and translation traffic whose drains wait on outstanding reads and writes, and compares
+``drain_start`` and all 50 functional outputs in every cycle. It is one seed, not a proof. It sees
+``sync_state`` and ``sync_settle`` only through the outputs, and it starts every flip-flop at 0 on both sides.
+
 The project's own layout scripts each run beside a bad input that they must refuse:
 
 .. list-table::
@@ -150,6 +162,9 @@ The project's own layout scripts each run beside a bad input that they must refu
      - each SRAM clock pin against the mean arrival of the flip-flops it exchanges data with, 30 ps at most at
        both corners, and the insertion delay at the port registers, on extracted parasitics
      - one TLB way clocked from the port ahead of the tree (``make clock-skew-fails``)
+   * - ``make rtl-cosim``
+     - ``u_regs.drain_start`` and every functional output of the final netlist against the RTL, each cycle
+     - the netlist with the flip-flop's D tied low (``make rtl-cosim-fails``)
    * - ``make check-floorplan``
      - utilization at the floorplan, outline, macro and pin placement, scan chain lengths
      - tests/cases/bad_floorplan.def

@@ -189,3 +189,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - not run
      - 18,051 after the tree
      - a0_route_7.rst
+   * - rtl-cosim-1
+     - 8c44435, final netlist of a0-route-6
+     - co-simulation of the netlist against the RTL, 400,000 cycles (stand-in for signoff's rtl)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - rtl_cosim_1.rst
