@@ -50,6 +50,6 @@ signoff: views scan-shift scan-shift-fails clock-skew clock-skew-fails slvt-shar
 		xprop xprop-fails check-floorplan check-floorplan-fails check-constrained-fails
 	signoff run $(CONFIG) -j 4 --record
 
-# the block's views for the next level: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and SDC
-handoff: views
-	ls -l $(STAGE)/views
+# the block's views for the next level, for a0 and b0: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and SDC
+handoff: views views-b0
+	ls -l $(STAGE)/views $(B0_STAGE)/views

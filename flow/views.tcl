@@ -5,7 +5,11 @@ set views $::env(STAGE_DIR)/views
 file mkdir $views
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set sdc constraints/func.sdc
+if {[info exists ::env(VIEWS_SDC)]} {
+  set sdc $::env(VIEWS_SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # the driving cell on a clock port would be counted into every arc of the model
