@@ -42,12 +42,13 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# slew and capacitance on the extracted parasitics, then setup and hold; no margin, since this extraction gave
-# the same setup slack as signoff's (-0.12 ps, run a0-route-5) and any change costs a full reroute
+# slew and capacitance on the extracted parasitics, then setup and hold. Once anything changes every net is
+# rerouted, and global-route repair with 15% in hand still left pins up to 53 ps over the limit after detailed
+# route (run a0-route-7), so slew keeps 10% and hold 5 ps in hand here.
 if {!$null} {
-  repair_design
+  repair_design -slew_margin 10
   repair_timing -setup -max_buffer_percent 1
-  repair_timing -hold -max_buffer_percent 2
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 }
 
 set held {}
