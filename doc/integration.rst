@@ -44,6 +44,79 @@ Clocks
 100 MHz and is asynchronous to ``aclk``. The only crossing is inside the APB bridge, so no timing relation between
 the clocks is needed at the chip level. Both clocks must run while their resets are asserted.
 
+Each clock has its own tree inside the block, so the chip delivers it to one pin. The port budgets below count
+from the mean clock arrival at the port registers, which the chip's tree must take into account. The arrivals
+were measured by scripts/clock_skew.tcl on the detailed-routed database of run a0-route-7, with the flow's
+extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Port registers
+     - Mean arrival
+     - Spread
+   * - ``aclk``
+     - slow
+     - 3,046
+     - 288.0 ps
+     - 267.2 to 311.9 ps
+   * - ``aclk``
+     - fast
+     - 3,046
+     - 182.5 ps
+     - 165.6 to 209.4 ps
+   * - ``pclk``
+     - slow
+     - 87
+     - 149.1 ps
+     - 143.5 to 169.8 ps
+   * - ``pclk``
+     - fast
+     - 87
+     - 98.1 ps
+     - 92.9 to 115.7 ps
+
+Port budgets
+------------
+
+Every budget holds for input and output alike, counts from the mean clock arrival above, and stays the same at
+900 MHz. Each input is timed as driven by a BUFx4 (RVT) and each output with 4 fF of load. Minimum delays are 0,
+so hold at the ports is met inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget outside the block
+   * - ``s_axi_``
+     - west
+     - ``aclk``
+     - 450 ps
+   * - ``m_axi_``
+     - east
+     - ``aclk``
+     - 500 ps
+   * - ``ptw_axi_``
+     - north
+     - ``aclk``
+     - 600 ps
+   * - ``irq_``
+     - north
+     - ``aclk``
+     - 500 ps
+   * - ``apb_``
+     - north
+     - ``pclk``
+     - 4 ns
+   * - ``scan_in``, ``scan_out`` (``shift`` only)
+     - south
+     - both, at 10 ns
+     - 2 ns
+
 Resets
 ------
 
@@ -73,15 +146,45 @@ Power
 -----
 
 The static IR drop budget of 3% per rail is used entirely inside the block, from its M8 and M9 supply pins. The
-chip grid must keep its own drop to those pins within the chip's separate allowance.
+block's own drop is 2.04% on the worse rail (signoff ir, run a0-route-7). The chip grid must keep its own drop to
+those pins within the chip's separate allowance. Power at the typical corner is 79.0 mW on the bench's workload,
+59.1 mW of it in the SRAMs, whose figures are the locked estimates because their views are typical only.
 
 Scan
 ----
 
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` connect to the chip's test controller. There are 16
-chains: 15 on ``aclk`` and one on ``pclk``. In shift mode both clocks run at 10 ns, ``scan_en`` is 1 and every
-clock gate passes its clock.
+chains. In shift mode both clocks run at 10 ns, ``scan_en`` is 1 and every clock gate passes its clock.
 ``scan_en`` must be 0 in functional mode. The synchronizer stages are not on the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+   * - 0 and 7
+     - ``aclk``
+     - 696
+   * - 1 to 6, 8 to 14
+     - ``aclk``
+     - 697
+   * - 15
+     - ``pclk``
+     - 90
+
+The lengths were measured by scripts/scan_shift on the netlist of run a0-route-7.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of the A0 and the B0 final databases under build/: the GDS, an abstract LEF
+with the occupied layers bloated, Liberty timing models at the slow and the fast corner, the final netlist, the
+extracted SPEF and the SDC. Each Liberty model is written in an OpenROAD session of its own, because with both
+corners loaded the fast model would get the slow clock-to-output delays. The clock ports have no driving cell
+while the models are written, so that it is not counted into every arc. The SRAM views are typical only and
+are derated by 10% at both corners, so every figure that passes through an SRAM (its access time, its setup
+and hold, its power and its share of the IR drop) is an estimate.
 
 Software
 --------

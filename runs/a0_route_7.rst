@@ -1,12 +1,11 @@
-Run a0-route-7: bank 1 one step lower and a slew margin, to global route
-=========================================================================
+Run a0-route-7: bank 1 one step lower and a slew margin
+========================================================
 
-This run takes the frozen netlist (8c44435) through the flow of commit 95bd92f, at eight
-threads, as far as global route. It carries two fixes for what run a0-route-6 left open: the
-stall-queue macros of bank 1 sit one 2.16 um step below those of bank 0, so that the pins
-facing each other across the channel are on different M4 tracks, and the global-route stage
-repairs slew with a 15% margin. Detailed route had not started when the session ended; the
-stages up to global route are kept in the build folder.
+This run takes the frozen netlist (8c44435) through the flow of commit 95bd92f, at eight threads, to a
+detailed route, and then through the repair stage of commit a5d9e84. It carries two fixes for what run
+a0-route-6 left open: the stall-queue macros of bank 1 sit one 2.16 um step below those of bank 0, so that
+the pins facing each other across the channel are on different M4 tracks, and the global-route stage repairs
+slew with a 15% margin.
 
 ::
 
@@ -17,30 +16,150 @@ stages up to global route are kept in the build folder.
     route: global route after repair, slow corner, setup     aclk   35.31
     route: global route after repair, fast corner, hold      aclk    7.63
 
+Detailed route
+--------------
+
+Detailed route converged in five passes and 2 h 22 min (3 h 16 min and seven passes in run a0-route-6), with
+a peak of 23.1 GB. Its markers by pass were 22,048, 2,788, 1,849, 31 and 0. On the flow's extraction setup is
++43.68 ps at SS and hold +0.28 ps at FF, but six pins are over the 320 ps slew limit, up to 373 ps, although
+global-route repair had aimed 15% under it on estimated wires::
+
+    _111023_/A                            320.00  373.35  -53.35 (VIOLATED)
+    _060117_/Y                            320.00  368.77  -48.77 (VIOLATED)
+    _111138_/A                            320.00  363.59  -43.59 (VIOLATED)
+
+Signoff on the detailed-routed database
+---------------------------------------
+
+The detailed-routed database was filled and streamed as it stands (build/g/flow/routed) and judged with
+``signoff run`` at four jobs, beside the repair stage's reroute::
+
+    SIGNOFF FAIL knitting_smmu (not signed off): 24 passed; failed: routing, lvs, parasitics, clocks;
+    open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+routing, lvs and parasitics fail only on their pending rows, which say that net5900 is open. Every signal
+net is now connected (``opens pass 0 of 68433 signal nets open``), so moving bank 1 one step lower cured the
+open at the stall-queue macro edge in this route, and the rows are removed. rtl passed in this run (9,075 of
+10,577 registers proved, ``drain_start`` unmatched, no difference in 64 random runs), which is its third
+verdict on this flow (runs/rtl_cosim_1.rst). clocks fails on a new item::
+
+    slew/func/TT fail 73.904 ps (at most 60), u_pclk_reset.stage1$_DFF_PN0_/CLK; 2 of 10553 pins over
+
+The two pins are the stages of the pclk reset synchronizer. The placer left it at y = 66 um, half-way between
+``presetn`` on the south edge and the APB island, and the tree hung it on the leaf net of the APB flip-flops
+(``clknet_3_2__leaf_pclk``, a BUFx12f at y = 153 um), which then runs 88 um to it. Global placement now puts
+both stages at the centre of the other pclk flip-flops. Its input is asynchronous, timed by set_max_delay
+alone, so the longer ``presetn`` wire costs nothing. The fix was tried up to the clock tree and has not been
+routed (see the last section).
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - a0-route-6
      - a0-route-7
-   * - worst setup, detailed placement (ideal clock)
-     - +86.5 ps
-     - +92.3 ps
    * - hold buffers, tree and global route
      - 3,329 and 325
      - 3,269 and 383
-   * - slew repair at global route
-     - 2 nets, 4 buffers
-     - 13 nets, 24 buffers
    * - setup at global route after repair, SS
      - +34.93 ps
      - +35.31 ps
-   * - hold at global route after repair, FF
-     - +3.55 ps
-     - +7.63 ps
-   * - global-route overflow
+   * - detailed route, passes and time
+     - 7, 3 h 16 min
+     - 5, 2 h 22 min
+   * - setup, flow's extraction, SS
+     - +24.35 ps
+     - +43.68 ps
+   * - hold, flow's extraction, FF
+     - +2.98 ps
+     - +0.28 ps
+   * - signoff setup, func SS
+     - passes
+     - +40.0 ps
+   * - signoff hold, worst (shift FF)
+     - passes
+     - +3.5 ps
+   * - open nets
+     - 1 (net5900)
      - 0
+   * - slew pins over 320 ps at SS, TT, FF
+     - 35, 19, 29
+     - 6, 0, 0
+   * - clock pins over 60 ps at TT
      - 0
+     - 2
+   * - static IR drop, worst rail
+     - 2.04%
+     - 2.04%
+   * - power, typical corner
+     - 79.0 mW
+     - 79.0 mW
+   * - wire length
+     - not recorded
+     - 547,233 um
+   * - SLVT share (scripts/slvt_share)
+     - 7.5%
+     - 7.5% (4,993 of 66,630)
 
-Whether the open net and the slew misses are gone is decided only by a detailed route and a
-signoff run, neither of which has been run.
+The project's own scripts on that database: ``scan_shift`` passes through all 16 chains (15 of 696 or 697
+``aclk`` flip-flops, one of 90 ``pclk``), ``clock_skew`` passes with the SRAM clock pins between -13.3 and +9.7
+ps of their flip-flops on the flow's extraction, and ``rtl_cosim`` passes 400,000 cycles. The port registers'
+clock arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Port registers
+     - Mean
+     - Range
+   * - ``aclk``
+     - slow
+     - 3,046
+     - 288.0 ps
+     - 267.2 to 311.9 ps
+   * - ``aclk``
+     - fast
+     - 3,046
+     - 182.5 ps
+     - 165.6 to 209.4 ps
+   * - ``pclk``
+     - slow
+     - 87
+     - 149.1 ps
+     - 143.5 to 169.8 ps
+   * - ``pclk``
+     - fast
+     - 87
+     - 98.1 ps
+     - 92.9 to 115.7 ps
+
+pclk reset synchronizer, tried up to the clock tree
+---------------------------------------------------
+
+The placement fix (flow/global_place.tcl) was run from the same synthesis in a build of its own at four threads
+and stopped once the tree was built, before the tree stage's repair::
+
+    global place: 2 pclk reset synchronizer stages placed at the centre of 94 pclk flip-flops
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a0-route-7
+     - with the fix
+   * - synchronizer stages after detailed placement
+     - 64.7, 65.6 um
+     - 62.0, 189.0 um
+   * - their leaf net
+     - clknet_3_2__leaf_pclk, 11 pins
+     - clknet_3_4__leaf_pclk, 19 pins
+   * - extent of that net
+     - 6.0 x 119.6 um
+     - 4.5 x 3.5 um
+   * - worst setup at detailed placement
+     - +92.3 ps
+     - +92.3 ps
+
+Whether the clock slew then passes is decided only by a route and a signoff run.
