@@ -139,8 +139,10 @@ result yet.
      - RTL timing is judged against 1.111 ns, and a trial ECO must close 1.111 ns on the routed A0 database within
        the 3% instance and 28% SLVT limits before A0 is frozen.
      - eco/b0_trial.tcl (``make b0-trial``). On the global-route parasitics of run a0-route-2 it met 1.111 ns by
-       changing 28 of 71,761 cells (22 Vt swaps). The trial on a detailed-routed database with extracted
-       parasitics has not run, because no detailed route of the frozen netlist has finished
+       changing 28 of 71,761 cells (22 Vt swaps), and on the detailed-routed database of run a0-route-5 with
+       extracted parasitics by changing 106 of 71,242 cells (0.15%). Open until the B0 rounds are signed off:
+       round 1 (eco/b0_round_1.tcl) met 1.111 ns before its route in run b0-prep, and no B0 round has been
+       routed or signed off
    * - DR-16
      - A ``presetn`` pulse during a register write resets the request payload in the ``pclk`` half while the
        ``aclk`` half is still taking it, and the register receives a mix of zeros and the written value.

@@ -102,7 +102,7 @@ routed (see the last section).
      - 7.5% (4,993 of 66,630)
 
 The project's own scripts on that database: ``scan_shift`` passes through all 16 chains (15 of 696 or 697
-``aclk`` flip-flops, one of 90 ``pclk``), ``clock_skew`` passes with the SRAM clock pins between -13.3 and +9.7
+``aclk`` flip-flops, one of 90 ``pclk``), ``clock_skew`` passes with the SRAM clock pins between -13.3 and +22.4
 ps of their flip-flops on the flow's extraction, and ``rtl_cosim`` passes 400,000 cycles. The port registers'
 clock arrivals are:
 
@@ -134,6 +134,33 @@ clock arrivals are:
      - 87
      - 98.1 ps
      - 92.9 to 115.7 ps
+
+Repair stage
+------------
+
+The repair stage (flow/eco.tcl of commit a5d9e84) read the detailed-routed database with its extraction and
+repaired slew with 10% and hold with 5 ps in hand::
+
+    [INFO RSZ-0034] Found 8 slew violations.
+    [INFO RSZ-0039] Resized 3 instances.
+    [INFO RSZ-0038] Inserted 5 buffers in 8 nets.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco: 9 cells added, resized or moved of 72335
+    eco: 68103 nets rerouted from their guides
+
+It then destroyed every signal wire and rerouted all 68,103 nets from their guides, which is its first run on a
+real change. Detailed route converged to no marker in five passes (21,728, 2,811, 1,886, 44 and 0) in 2 h 52 min
+at a peak of 25.8 GB, beside the signoff run above, and found no antenna violation. So the stage's full reroute
+routes clean after a real repair. On its extraction setup is +47.43 ps at SS and hold +1.04 ps at FF, and no pin
+is over a slew or capacitance limit in the flow's view. The run of the stage as a null change (``make
+eco-null``) has not been made.
+
+The project's own scripts on the repaired, filled database (6_final), each beside its bad input, were run by
+hand because make would have rebuilt the stages from the later placement fix: ``slvt_share`` 7.5% (4,997 of
+66,636 cells), ``scan_shift`` passes through all 16 chains and fails on the cut chain, ``clock_skew`` passes
+with the SRAM clock pins between -13.4 and +22.7 ps of their flip-flops on the stage's extraction and fails on
+the TLB way clocked ahead of the tree (-226.4 ps), and ``rtl_cosim`` passes 400,000 cycles and fails on the
+netlist with ``drain_start`` tied low (cycle 3309).
 
 pclk reset synchronizer, tried up to the clock tree
 ---------------------------------------------------

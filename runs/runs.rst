@@ -199,3 +199,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - not run
      - not measured
      - rtl_cosim_1.rst
+   * - b0-round-1a
+     - 8c44435, repaired database of a0-route-7
+     - B0 round 1 to legal placement at 1.111 ns (route not run)
+     - +0.011 at 1.111 ns, repaired nets estimated (+0.002 before)
+     - 0
+     - +0.005 fast (+0.001 before), 1 hold buffer
+     - not run
+     - not run
+     - not measured
+     - b0_round_1a.rst

@@ -11,18 +11,21 @@ answered with SLVERR. Software programs it over APB4 on its own clock. The block
 in ASAP7 as one flat level, `knitting_smmu`, with 12 SRAM macros, for 865 MHz (A0) and
 900 MHz by timing ECO (B0).
 
-![detailed-routed A0 database of the frozen RTL, run a0-route-7](runs/a0_route_7_routed.png)
+![final A0 database of the frozen RTL, run a0-route-7](runs/a0_route_7_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit 8c44435 (see below). Run
-a0-route-7 (flow of commit 95bd92f) rebuilt the frozen netlist to a detailed route with no
-router marker, fill and a GDS. Its signoff run, on the detailed-routed database before the
-repair stage, passes 24 checks, among them routing, lvs and parasitics (no open net), slack in
-`func` and `shift` at every corner, and rtl. It fails clocks on two clock pins of the pclk reset
-synchronizer (73.9 ps at TT against 60) and leaves electrical open on six slew misses at SS,
-which the repair stage mends with a full reroute (see What is open). `signoff/pending` lists each
-open item with its figure. The figures below come from run a0-route-7 unless a row names another
-run; runs/signoff.csv still holds the figures that `signoff run --record` wrote for run
-a0-route-6.
+a0-route-7 (flow of commit 95bd92f, repair stage of commit a5d9e84) rebuilt the frozen netlist
+to a detailed route with no router marker and no open net, repaired it on its extraction,
+rerouted every net clean, and wrote the filled database and GDS. Its signoff run on that final
+database, of which 22 checks had ended when this was written, passes slack in `func` and `shift` at every corner,
+routing, lvs, parasitics and electrical. It fails clocks on two clock pins of the pclk reset
+synchronizer (73.9 ps at TT against 60, on the detailed-routed database), whose fix in global
+placement has not been routed. `signoff/pending` lists each open item with its figure. The
+figures below come from run a0-route-7 unless a row names another run; runs/signoff.csv holds
+the figures that `signoff run --record` wrote for run a0-route-6.
+
+B0 has not been routed or signed off. Round 1 on the repaired A0 database of run a0-route-7
+meets 1.111 ns before its route with two instances touched (run b0-round-1a).
 
 RTL freeze
 ----------
@@ -44,25 +47,26 @@ Each figure names the run that made it. The RTL of every figure below is that of
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit throughput | at least 98 per 100 cycles | 100 | bench `workload` (signoff bench check, run a0-route-7) |
+| hit throughput | at least 98 per 100 cycles | 100 | bench `workload` (signoff bench check) |
 | hit latency | at most 6 cycles | 6 | bench `workload` |
 | bench runs | all pass | 11 of 11, and gatesim 22 of 22 on the final netlist | runs/a0_route_7.rst |
 | line and branch coverage | 90% | 99.3% lines, 99.0% branches | signoff coverage, run a0-route-7 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (100%), control 20 of 20 | signoff mutants, run a0-route-7 |
 | cells | about 50,000 | 56,088 logic cells at NUM_WALKERS 6, about 12% over | signoff size, run a0-route-7; sizing in runs/a0_sizing.rst |
-| aclk period, A0 | 1.156 ns | met: signoff slack passes in func and shift at SS, TT and FF, +40.0 ps at SS | runs/a0_route_7.rst |
-| aclk period, B0 | 1.111 ns | round 1 before its route: +10.1 ps with 44 of 71,242 instances touched (on run a0-route-5, repaired nets estimated) | runs/b0_prep.rst |
-| hold | clean at both corners | clean in func and shift, worst +3.5 ps (shift, FF) | runs/a0_route_7.rst |
+| aclk period, A0 | 1.156 ns | met: signoff slack passes in func and shift at SS, TT and FF (+47.43 ps at SS on the repair stage's extraction) | runs/a0_route_7.rst |
+| aclk period, B0 | 1.111 ns | +2.43 ps before any change on the flow's extraction of the A0 final database; round 1 before its route: +10.93 ps with 2 of 72,335 instances touched (one Vt swap, one hold buffer); not routed, not signed off | runs/b0_round_1a.rst |
+| hold | clean at both corners | clean in func and shift (signoff slack; +1.04 ps at FF on the repair stage's extraction) | runs/a0_route_7.rst |
 | utilization at floorplan | 56% | 56.0% | runs/a0_route_3.rst |
 | outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | runs/a0_route_3.rst |
-| SLVT share | at most 28% (20% planned in A0) | 7.5% of final cells (4,993 of 66,630, scripts/slvt_share) | runs/a0_route_7.rst |
+| SLVT share | at most 28% (20% planned in A0) | A0 7.5% of final cells (4,997 of 66,636, scripts/slvt_share); B0 not built | runs/a0_route_7.rst |
 | static IR drop | 3% per rail | 2.04% on the worse rail (signoff ir) | runs/a0_route_7.rst |
 | power | reported | 79.0 mW at the typical corner (signoff power, on the SRAMs' locked figures) | runs/a0_route_7.rst |
-| DRC, LVS, antennas | clean | router: no marker; signoff drc passes on the deck's 68 sampled windows; lvs and routing: no open net; the kit has no antenna rules for signoff, the flow's check_antennas finds none | runs/a0_route_7.rst |
+| DRC, LVS, antennas | clean | router: no marker after the repair stage's reroute; signoff drc passes on the deck's 68 sampled windows; lvs and routing: no open net; signoff has no antenna rules for the kit, and the flow's check_antennas finds none | runs/a0_route_7.rst |
 | clock slew | 60 ps | 2 pins at 73.9 ps at TT (pclk reset synchronizer); fix in global placement not yet routed | runs/a0_route_7.rst |
-| signal slew | 320 ps | 6 pins over at SS, up to 373.4 ps, before the repair stage | runs/a0_route_7.rst |
+| signal slew | 320 ps | met on the final database (signoff electrical); 6 pins up to 373.4 ps at SS before the repair stage | runs/a0_route_7.rst |
+| B0 instances touched | at most 3% of A0's over all rounds | 2 of 72,335 (0.003%) in round 1 before its route (scripts/eco_touched) | runs/b0_round_1a.rst |
 | scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist (scripts/scan_shift) | runs/a0_route_7.rst |
-| SRAM clock pins | balanced against their flip-flops (30 ps) | -13.3 to +9.7 ps on the flow's extraction (scripts/clock_skew.tcl) | runs/a0_route_7.rst |
+| SRAM clock pins | balanced against their flip-flops (30 ps) | -13.4 to +22.7 ps on the repair stage's extraction (scripts/clock_skew.tcl) | runs/a0_route_7.rst |
 
 What is closed
 --------------
@@ -73,37 +77,38 @@ What is closed
 - Constraints for `func` and `shift`, synthesis, floorplan, macro and pin placement, taps,
   power grid to M9, scan flip-flop swap and stitching, placement, clock tree, global and
   detailed route, the repair stage, fill and GDS, all as the project's own Tcl stages (flow/).
-  Run a0-route-7 went through all of them up to the repair stage, and its detailed route
-  converged to no marker in five passes (2 h 22 min).
-- On the detailed-routed database of run a0-route-7, signoff's lock, size, placement,
-  structure, design, lvs, grid, crossings, parasitics, slack (func and shift, SS, TT and FF),
-  corners, power, equiv, coverage, bench, ir, routing, macros, gatesim, exceptions, constrained,
-  sdc, drc (on the deck's 68 sampled windows), mutants, rtl, goals and record pass their items.
-  routing, lvs and parasitics failed in that run only on the pending rows of the open net of
-  run a0-route-6, which this route no longer has, so those rows are gone.
-- The project's own scripts pass on that database: scan shift through all 16 chains, clock
-  skew at the SRAM clock pins and port registers, the SLVT share and the co-simulation of the
-  netlist against the RTL (run a0-route-7). The hand-off views were last built for run
-  a0-route-5.
-- B0 trial on the detailed-routed database: 1.111 ns met with 106 of 71,242 cells changed.
+  Run a0-route-7 went through all of them. Its detailed route converged to no marker in five
+  passes (2 h 22 min), and the repair stage's reroute of all 68,103 signal nets after a real
+  repair (9 cells) converged to no marker in five passes (2 h 52 min).
+- The open net of runs a0-route-5 and a0-route-6 is gone: with bank 1 of the stall queues one
+  2.16 um step lower, signoff routing and lvs find no open net on both databases of run
+  a0-route-7, so the routing, lvs and parasitics rows are removed.
+- Signal slew: the repair stage mends the six SS pins that detailed route left over 320 ps, and
+  signoff electrical passes on the final database.
+- On the final database of run a0-route-7, signoff's lock, size, placement, structure, design,
+  lvs, crossings, equiv, parasitics, electrical (apart from its removed row), corners, slack
+  (func and shift, SS, TT and FF), grid, coverage, bench, power, macros, routing, gatesim, ir,
+  drc (on the deck's 68 sampled windows) and mutants pass.
+  rtl, clocks, exceptions, constrained, sdc, goals and record had not ended.
+- The project's own scripts pass on that database, each beside the bad input it must refuse:
+  scan shift through all 16 chains, clock skew at the SRAM clock pins and port registers, the
+  SLVT share and the co-simulation of the netlist against the RTL (run a0-route-7).
+- B0 timing: the A0 final database meets 1.111 ns on the flow's extraction before any change
+  (+2.43 ps), and round 1 keeps its margins with two instances touched (run b0-round-1a).
 - Coverage is in CI through signoff's function checks.
 
 What is open
 ------------
 
-Every open sign-off item is listed in `signoff/pending` with its reason. From the signoff run
-of run a0-route-7:
+Every open sign-off item is listed in `signoff/pending` with its reason.
 
 - Clock slew (clocks): the two stages of the pclk reset synchronizer reach 73.9 ps at TT
-  against 60. The placer left them half-way between `presetn` on the south edge and the APB
-  island, and the tree hung them on a leaf net of the APB flip-flops that runs 88 um to them.
-  Global placement now puts them at the centre of the other pclk flip-flops; that fix has been
-  tried only up to the clock tree (runs/a0_route_7.rst).
-- Signal slew (electrical): six pins at SS, up to 373.4 ps against 320, on the database before
-  the repair stage. The repair stage (flow/eco.tcl, in the path to the final database) mends
-  them with 10% in hand (5 buffers, 3 cells resized, 1 hold buffer) and then reroutes every
-  signal net from its guides. That reroute is the stage's first on a real change; its result
-  is recorded in runs/a0_route_7.rst when it has been judged.
+  against 60 on the detailed-routed database of run a0-route-7. The placer left them half-way
+  between `presetn` on the south edge and the APB island, and the tree hung them on a leaf net
+  of the APB flip-flops that runs 88 um to them. Global placement now puts them at the centre
+  of the other pclk flip-flops, which shrinks their leaf net from 6.0 x 119.6 um to 4.5 x 3.5 um
+  at the tree; that flow has not been routed, so `make` now rebuilds a database that no signoff
+  run has judged (runs/a0_route_7.rst).
 - rtl: the check's verdict is not stable on equal inputs. It passed in the first signoff run
   of run a0-route-5, failed later on the same database, netlist and RTL (and on run
   a0-route-6) with `u_regs.drain_start` reported as differing on a witness that leaves the
@@ -111,15 +116,12 @@ of run a0-route-7:
   The row is a tool row. `make rtl-cosim` stands in: `drain_start` and all 50 functional
   outputs equal the RTL's in each of 400,000 cycles (runs/rtl_cosim_1.rst). It is one seed,
   not a proof.
-- The repair stage's reroute of every net after a change has not yet been shown clean on a
-  null change (`make eco-null`), because an incremental route of a routed database read back
-  from disk starts from router markers that it cannot clear (runs/a0_eco_1.rst).
+- The repair stage has been shown clean on a real change, not on a null change
+  (`make eco-null`).
 - `make signoff` has not been run from a clean clone, and the hand-off views have not been
   built for run a0-route-7.
-- B0 has its constraints, sign-off configuration and round 1, which met 1.111 ns before its
-  route (setup +10.1 ps, hold +5.4 ps, 44 instances touched, on the A0 extraction of run
-  a0-route-5 with the repaired nets estimated; run b0-prep). The round has not been run on the
-  A0 database of run a0-route-7, and no B0 route or sign-off has been run.
+- B0 has not been routed or signed off: round 1's reroute, fill, GDS, `make signoff-b0` and the
+  B0 views are still to run, so review finding DR-15 stays open.
 - Hold buffers: 3,652 in run a0-route-7 (3,269 after the tree, 383 at global route), against
   3,137 in run a0-route-5. Their chains start at flip-flop outputs and at input ports, whose
   budgets start at the mean clock arrival with no minimum delay; the clock-gate groups sit
