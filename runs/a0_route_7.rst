@@ -155,6 +155,25 @@ routes clean after a real repair. On its extraction setup is +47.43 ps at SS and
 is over a slew or capacitance limit in the flow's view. The run of the stage as a null change (``make
 eco-null``) has not been made.
 
+Signoff on the final database
+-----------------------------
+
+The repaired database was filled and streamed by flow/finish.tcl and flow/stream_gds.py, run by hand for the
+reason given below, and judged with ``signoff run --record`` at eight jobs::
+
+    SIGNOFF FAIL knitting_smmu (not signed off): 26 passed; failed: electrical; open: clocks; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row knitting_smmu:electrical: remove the row
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 74.14 ps (at most 60), u_pclk_reset.stage1$_DFF_PN0_/CLK; 2 of 10553 pins over
+    PASS  rtl          7 of 7 items passed
+
+electrical fails only on its pending row, which is removed. Setup is +43.7 ps at SS and the worst hold +1.04 ps
+at FF in signoff's own extraction; routing finds no open net and no router marker; the IR drop is 2.04% and the
+power 79.0 mW. rtl passed again (9,075 of 10,577 registers proved, no difference in 64 random runs).
+runs/signoff.csv holds this run's figures.
+
 The project's own scripts on the repaired, filled database (6_final), each beside its bad input, were run by
 hand because make would have rebuilt the stages from the later placement fix: ``slvt_share`` 7.5% (4,997 of
 66,636 cells), ``scan_shift`` passes through all 16 chains and fails on the cut chain, ``clock_skew`` passes

@@ -181,12 +181,12 @@ are estimated from placement. Area is the standard-cell area without macros.
      - a0_route_6.rst
    * - a0-route-7
      - 8c44435, bank 1 one step lower, 15% slew margin at global route
-     - detailed route (converged), fill, GDS, whole signoff run; repair stage with full reroute started
-     - +0.044 extracted; signoff +0.040, slack passes
+     - detailed route, repair stage with full reroute (both converged), fill, GDS, signoff runs on both databases
+     - +0.044 on the final database in signoff (+0.047 on the stage's extraction)
      - 0
-     - +0.0003 fast extracted; signoff worst +0.0035 (shift FF); 3,652 hold buffers
+     - +0.001 fast in signoff; 3,653 hold buffers
      - 0
-     - 0 router markers, no open net; 2 clock pins over 60 ps at TT, 6 slew pins at SS
+     - 0 router markers, no open net, slew met; 2 clock pins over 60 ps at TT
      - 18,051 after the tree
      - a0_route_7.rst
    * - rtl-cosim-1

@@ -17,12 +17,13 @@ The design is **not signed off**. The RTL is frozen at commit 8c44435 (see below
 a0-route-7 (flow of commit 95bd92f, repair stage of commit a5d9e84) rebuilt the frozen netlist
 to a detailed route with no router marker and no open net, repaired it on its extraction,
 rerouted every net clean, and wrote the filled database and GDS. Its signoff run on that final
-database, of which 22 checks had ended when this was written, passes slack in `func` and `shift` at every corner,
-routing, lvs, parasitics and electrical. It fails clocks on two clock pins of the pclk reset
-synchronizer (73.9 ps at TT against 60, on the detailed-routed database), whose fix in global
+database (SIGNOFF FAIL, 26 passed, failed only on the pending row of electrical, which is now
+removed; open: clocks) passes slack in `func` and `shift` at every corner,
+routing, lvs, parasitics, electrical and rtl. It fails clocks on two clock pins of the pclk reset
+synchronizer (74.1 ps at TT against 60), whose fix in global
 placement has not been routed. `signoff/pending` lists each open item with its figure. The
 figures below come from run a0-route-7 unless a row names another run; runs/signoff.csv holds
-the figures that `signoff run --record` wrote for run a0-route-6.
+the figures that `signoff run --record` wrote for that run.
 
 B0 has not been routed or signed off. Round 1 on the repaired A0 database of run a0-route-7
 meets 1.111 ns before its route with two instances touched (run b0-round-1a).
@@ -53,16 +54,16 @@ Each figure names the run that made it. The RTL of every figure below is that of
 | line and branch coverage | 90% | 99.3% lines, 99.0% branches | signoff coverage, run a0-route-7 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (100%), control 20 of 20 | signoff mutants, run a0-route-7 |
 | cells | about 50,000 | 56,088 logic cells at NUM_WALKERS 6, about 12% over | signoff size, run a0-route-7; sizing in runs/a0_sizing.rst |
-| aclk period, A0 | 1.156 ns | met: signoff slack passes in func and shift at SS, TT and FF (+47.43 ps at SS on the repair stage's extraction) | runs/a0_route_7.rst |
+| aclk period, A0 | 1.156 ns | met: signoff slack passes in func and shift at SS, TT and FF, +43.7 ps at SS | runs/a0_route_7.rst |
 | aclk period, B0 | 1.111 ns | +2.43 ps before any change on the flow's extraction of the A0 final database; round 1 before its route: +10.93 ps with 2 of 72,335 instances touched (one Vt swap, one hold buffer); not routed, not signed off | runs/b0_round_1a.rst |
-| hold | clean at both corners | clean in func and shift (signoff slack; +1.04 ps at FF on the repair stage's extraction) | runs/a0_route_7.rst |
+| hold | clean at both corners | clean in func and shift, worst +1.04 ps at FF (signoff slack) | runs/a0_route_7.rst |
 | utilization at floorplan | 56% | 56.0% | runs/a0_route_3.rst |
 | outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | runs/a0_route_3.rst |
 | SLVT share | at most 28% (20% planned in A0) | A0 7.5% of final cells (4,997 of 66,636, scripts/slvt_share); B0 not built | runs/a0_route_7.rst |
 | static IR drop | 3% per rail | 2.04% on the worse rail (signoff ir) | runs/a0_route_7.rst |
 | power | reported | 79.0 mW at the typical corner (signoff power, on the SRAMs' locked figures) | runs/a0_route_7.rst |
 | DRC, LVS, antennas | clean | router: no marker after the repair stage's reroute; signoff drc passes on the deck's 68 sampled windows; lvs and routing: no open net; signoff has no antenna rules for the kit, and the flow's check_antennas finds none | runs/a0_route_7.rst |
-| clock slew | 60 ps | 2 pins at 73.9 ps at TT (pclk reset synchronizer); fix in global placement not yet routed | runs/a0_route_7.rst |
+| clock slew | 60 ps | 2 pins at 74.1 ps at TT (pclk reset synchronizer); fix in global placement not yet routed | runs/a0_route_7.rst |
 | signal slew | 320 ps | met on the final database (signoff electrical); 6 pins up to 373.4 ps at SS before the repair stage | runs/a0_route_7.rst |
 | B0 instances touched | at most 3% of A0's over all rounds | 2 of 72,335 (0.003%) in round 1 before its route (scripts/eco_touched) | runs/b0_round_1a.rst |
 | scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist (scripts/scan_shift) | runs/a0_route_7.rst |
@@ -89,7 +90,7 @@ What is closed
   lvs, crossings, equiv, parasitics, electrical (apart from its removed row), corners, slack
   (func and shift, SS, TT and FF), grid, coverage, bench, power, macros, routing, gatesim, ir,
   drc (on the deck's 68 sampled windows) and mutants pass.
-  rtl, clocks, exceptions, constrained, sdc, goals and record had not ended.
+  rtl, exceptions, constrained, sdc and goals pass as well; clocks is open on its pending row.
 - The project's own scripts pass on that database, each beside the bad input it must refuse:
   scan shift through all 16 chains, clock skew at the SRAM clock pins and port registers, the
   SLVT share and the co-simulation of the netlist against the RTL (run a0-route-7).
@@ -102,8 +103,8 @@ What is open
 
 Every open sign-off item is listed in `signoff/pending` with its reason.
 
-- Clock slew (clocks): the two stages of the pclk reset synchronizer reach 73.9 ps at TT
-  against 60 on the detailed-routed database of run a0-route-7. The placer left them half-way
+- Clock slew (clocks): the two stages of the pclk reset synchronizer reach 74.1 ps at TT
+  against 60 on the final database of run a0-route-7. The placer left them half-way
   between `presetn` on the south edge and the APB island, and the tree hung them on a leaf net
   of the APB flip-flops that runs 88 um to them. Global placement now puts them at the centre
   of the other pclk flip-flops, which shrinks their leaf net from 6.0 x 119.6 um to 4.5 x 3.5 um
