@@ -181,6 +181,9 @@ with the SRAM clock pins between -13.4 and +22.7 ps of their flip-flops on the s
 the TLB way clocked ahead of the tree (-226.4 ps), and ``rtl_cosim`` passes 400,000 cycles and fails on the
 netlist with ``drain_start`` tied low (cycle 3309).
 
+The hand-off views of the final database were written the same way, by flow/views.tcl in one session for the
+slow corner and one for the fast: abstract LEF, Liberty at both corners, SPEF, SDC, netlist and GDS.
+
 pclk reset synchronizer, tried up to the clock tree
 ---------------------------------------------------
 

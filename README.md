@@ -119,8 +119,10 @@ Every open sign-off item is listed in `signoff/pending` with its reason.
   not a proof.
 - The repair stage has been shown clean on a real change, not on a null change
   (`make eco-null`).
-- `make signoff` has not been run from a clean clone, and the hand-off views have not been
-  built for run a0-route-7.
+- `make signoff` has not been run from a clean clone. The A0 hand-off views of run a0-route-7
+  (GDS, LEF, Liberty at both corners in separate sessions, netlist, SPEF, SDC) were written
+  by flow/views.tcl run by hand, because make would first have rebuilt the stages from the
+  later placement fix.
 - B0 has not been routed or signed off: round 1's reroute, fill, GDS, `make signoff-b0` and the
   B0 views are still to run, so review finding DR-15 stays open.
 - Hold buffers: 3,652 in run a0-route-7 (3,269 after the tree, 383 at global route), against
