@@ -1,5 +1,5 @@
 # the router's result depends on the thread count, so every back-end stage runs at this one
-BACKEND_THREADS := 8
+BACKEND_THREADS := 12
 BACKEND := cd $(PROJECT) && STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
 
 .PHONY: cts global-route route router-markers eco eco-null finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed
