@@ -86,3 +86,37 @@ Not run: ``.ci/run`` on more than four cores. Signoff's lock check reported not 
 both clones. Running the early signoff run on the global
 placement beside detailed placement would take about two more minutes off, but leaves 1,423
 cells out of the tap rule.
+
+Unconfined run, commit a103482
+------------------------------
+
+``.ci/run`` was run again on a clean clone of commit a103482 with an empty build folder and HOME,
+this time on all fifteen cores, while the back end of run a0-route-8 (clock tree and global
+route, up to twelve threads) ran beside it. It ended with ``10 passed, 0 failed`` in 1,101 s,
+within the 20 minutes that the statement of work aims at. Times are taken from the files that
+each step wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Seconds
+   * - apt-get, xprop and the checks of kept bad inputs
+     - 14, beside the flow
+   * - synthesis
+     - 213
+   * - floorplan to scan insertion
+     - 11
+   * - global placement with repair (3_1)
+     - 652
+   * - stitching and detailed placement (3_2, 3_3)
+     - 108
+   * - early signoff run, floorplan check and SLVT share, side by side
+     - 117
+   * - function checks, beside the flow
+     - 939
+   * - whole run
+     - 1,101
+
+The flow is the longest path (1,101 s against 939 s for the function checks). Signoff's lock
+check reported not applicable in the clone, as before.

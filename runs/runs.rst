@@ -209,3 +209,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - not run
      - not measured
      - b0_round_1a.rst
+   * - a0-route-8
+     - 8c44435, flow of commit a103482 (pclk reset synchronizer placed in its island, twelve threads)
+     - detailed route, repair stage with full reroute, fill, GDS, signoff on the final database: SIGNOFF PASS
+     - +0.039 in signoff (+0.043 on the stage's extraction)
+     - 0
+     - +0.006 fast in signoff; 3,616 hold buffers
+     - 0
+     - 0 router markers, no open net, slew and clock slew met
+     - not measured
+     - a0_route_8.rst

@@ -8,16 +8,16 @@ knitting_smmu,bench_miss_throughput_pct,10.5
 knitting_smmu,bench_preset_first_access_pclk_cycles,9
 knitting_smmu,bench_waiting_head_hit_throughput_pct,100
 knitting_smmu,bench_write_hit_throughput_pct,100
-knitting_smmu,cell_area_um2,9415.79
+knitting_smmu,cell_area_um2,9414.57
 knitting_smmu,core_area_um2,29451.1
 knitting_smmu,die_area_um2,30967.9
 knitting_smmu,excepted_endpoints,578
 knitting_smmu,exceptions,17
-knitting_smmu,hold_slack_ns,0.001042
+knitting_smmu,hold_slack_ns,0.006129
 knitting_smmu,max_delays_ns,1.156
 knitting_smmu,period_ns,1.156
-knitting_smmu,power_mw,79.0297
-knitting_smmu,setup_slack_ns,0.043733
+knitting_smmu,power_mw,79.0275
+knitting_smmu,setup_slack_ns,0.03941
 knitting_smmu,synth_cells,61942
 knitting_smmu,timed_endpoints,45558
-knitting_smmu,wire_length_um,547049
+knitting_smmu,wire_length_um,547166

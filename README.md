@@ -11,19 +11,17 @@ answered with SLVERR. Software programs it over APB4 on its own clock. The block
 in ASAP7 as one flat level, `knitting_smmu`, with 12 SRAM macros, for 865 MHz (A0) and
 900 MHz by timing ECO (B0).
 
-![final A0 database of the frozen RTL, run a0-route-7](runs/a0_route_7_final.png)
+![final A0 database of the frozen RTL, run a0-route-8](runs/a0_route_8_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 8c44435 (see below). Run
-a0-route-7 (flow of commit 95bd92f, repair stage of commit a5d9e84) rebuilt the frozen netlist
-to a detailed route with no router marker and no open net, repaired it on its extraction,
-rerouted every net clean, and wrote the filled database and GDS. Its signoff run on that final
-database (SIGNOFF FAIL, 26 passed, failed only on the pending row of electrical, which is now
-removed; open: clocks) passes slack in `func` and `shift` at every corner,
-routing, lvs, parasitics, electrical and rtl. It fails clocks on two clock pins of the pclk reset
-synchronizer (74.1 ps at TT against 60), whose fix in global
-placement has not been routed. `signoff/pending` lists each open item with its figure. The
-figures below come from run a0-route-7 unless a row names another run; runs/signoff.csv holds
-the figures that `signoff run --record` wrote for that run.
+A0 is **signed off**: run a0-route-8 (flow of commit a103482) rebuilt the frozen netlist to the
+final database and GDS, and `signoff run signoff/knitting_smmu.toml` on it gave SIGNOFF PASS
+(28 passed; frozen, antenna, rebuilt, levels and faults not applicable), with setup +39.4 ps at
+SS and hold +6.1 ps at FF. The project's own scripts pass on that database beside their bad
+inputs (runs/a0_route_8.rst). The rtl check passed in that run but keeps its tool row in
+`signoff/pending`, because its verdict has changed between runs on equal inputs before.
+`make signoff` has not been run as one command from a clean clone. Rows of the table below that
+name run a0-route-7 have not been updated to run a0-route-8 yet; runs/signoff.csv holds the
+figures that `signoff run --record` wrote in run a0-route-8.
 
 B0 has not been routed or signed off. Round 1 on the repaired A0 database of run a0-route-7
 meets 1.111 ns before its route with two instances touched (run b0-round-1a).
@@ -54,16 +52,16 @@ Each figure names the run that made it. The RTL of every figure below is that of
 | line and branch coverage | 90% | 99.3% lines, 99.0% branches | signoff coverage, run a0-route-7 |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (100%), control 20 of 20 | signoff mutants, run a0-route-7 |
 | cells | about 50,000 | 56,088 logic cells at NUM_WALKERS 6, about 12% over | signoff size, run a0-route-7; sizing in runs/a0_sizing.rst |
-| aclk period, A0 | 1.156 ns | met: signoff slack passes in func and shift at SS, TT and FF, +43.7 ps at SS | runs/a0_route_7.rst |
+| aclk period, A0 | 1.156 ns | met: signoff slack passes in func and shift at SS, TT and FF, +39.4 ps at SS | runs/a0_route_8.rst |
 | aclk period, B0 | 1.111 ns | +2.43 ps before any change on the flow's extraction of the A0 final database; round 1 before its route: +10.93 ps with 2 of 72,335 instances touched (one Vt swap, one hold buffer); not routed, not signed off | runs/b0_round_1a.rst |
-| hold | clean at both corners | clean in func and shift, worst +1.04 ps at FF (signoff slack) | runs/a0_route_7.rst |
+| hold | clean at both corners | clean in func and shift, worst +6.1 ps at FF (signoff slack) | runs/a0_route_8.rst |
 | utilization at floorplan | 56% | 56.0% | runs/a0_route_3.rst |
 | outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | runs/a0_route_3.rst |
 | SLVT share | at most 28% (20% planned in A0) | A0 7.5% of final cells (4,997 of 66,636, scripts/slvt_share); B0 not built | runs/a0_route_7.rst |
 | static IR drop | 3% per rail | 2.04% on the worse rail (signoff ir) | runs/a0_route_7.rst |
 | power | reported | 79.0 mW at the typical corner (signoff power, on the SRAMs' locked figures) | runs/a0_route_7.rst |
 | DRC, LVS, antennas | clean | router: no marker after the repair stage's reroute; signoff drc passes on the deck's 68 sampled windows; lvs and routing: no open net; signoff has no antenna rules for the kit, and the flow's check_antennas finds none | runs/a0_route_7.rst |
-| clock slew | 60 ps | 2 pins at 74.1 ps at TT (pclk reset synchronizer); fix in global placement not yet routed | runs/a0_route_7.rst |
+| clock slew | 60 ps | met on the final database (signoff clocks), 22.3 ps worst at TT on the routed database | runs/a0_route_8.rst |
 | signal slew | 320 ps | met on the final database (signoff electrical); 6 pins up to 373.4 ps at SS before the repair stage | runs/a0_route_7.rst |
 | B0 instances touched | at most 3% of A0's over all rounds | 2 of 72,335 (0.003%) in round 1 before its route (scripts/eco_touched) | runs/b0_round_1a.rst |
 | scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist (scripts/scan_shift) | runs/a0_route_7.rst |
@@ -103,13 +101,9 @@ What is open
 
 Every open sign-off item is listed in `signoff/pending` with its reason.
 
-- Clock slew (clocks): the two stages of the pclk reset synchronizer reach 74.1 ps at TT
-  against 60 on the final database of run a0-route-7. The placer left them half-way
-  between `presetn` on the south edge and the APB island, and the tree hung them on a leaf net
-  of the APB flip-flops that runs 88 um to them. Global placement now puts them at the centre
-  of the other pclk flip-flops, which shrinks their leaf net from 6.0 x 119.6 um to 4.5 x 3.5 um
-  at the tree; that flow has not been routed, so `make` now rebuilds a database that no signoff
-  run has judged (runs/a0_route_7.rst).
+- Clock slew is closed: with the pclk reset synchronizer placed among the other pclk flip-flops,
+  signoff clocks passes on the final database of run a0-route-8 (worst clock pin 22.3 ps at TT
+  on its routed database), and the pending row is removed.
 - rtl: the check's verdict is not stable on equal inputs. It passed in the first signoff run
   of run a0-route-5, failed later on the same database, netlist and RTL (and on run
   a0-route-6) with `u_regs.drain_start` reported as differing on a witness that leaves the
@@ -129,9 +123,8 @@ Every open sign-off item is listed in `signoff/pending` with its reason.
   3,137 in run a0-route-5. Their chains start at flip-flop outputs and at input ports, whose
   budgets start at the mean clock arrival with no minimum delay; the clock-gate groups sit
   inside the spread of the ungated flip-flops (run a0-route-6), so the tree was left as it is.
-- CI takes about 27 minutes against the 20 that the statement of work aims at. Global
-  placement with its repair takes 15 to 16 minutes of it, and the floorplan check, the early
-  run's tap rule and the constrained check keep detailed placement in CI (run ci-place).
+- CI took 1,101 s (18 minutes) on a clean clone of commit a103482 on fifteen cores, and 27
+  minutes when confined to four (run ci-place). Global placement with its repair is most of it.
 - The rtl check rests on random cycles for 1,510 of 33,880 compare points, behind registers
   that synthesis merged (doc/verification.rst).
 
@@ -146,7 +139,7 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosy
 `read_slang`, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`, and, for
 `make model` only, Debian's `rumur`.
 
-The test command is `bash .ci/run` (27 minutes when confined to four cores, run ci-place). It
+The test command is `bash .ci/run` (18 minutes on fifteen cores, 27 when confined to four, run ci-place). It
 runs signoff's function checks (lock, design, bench, coverage, mutants) beside the flow to legal
 placement with the checks that it fails on, and meanwhile the four-state reset check in Icarus
 and the bad input that each own check must refuse. The early sign-off run on the placed
