@@ -53,38 +53,67 @@ foreach inst [$block getInsts] {
 # the global router follows every change, since resizing a routed database without it crashed in its callback
 global_route -start_incremental
 
-# sizing and vt swaps only, so that the slot grant and context-state paths of S1 are mended in place. Setup keeps
-# 10 ps and hold 5 ps in hand, because every net is rerouted after the round and its wires will differ from this
-# extraction.
-repair_timing -setup -sequence "vt_swap,sizeup" -skip_buffering -skip_gate_cloning -skip_pin_swap \
+# Vt swaps first. Every ASAP7 standard cell has the same outline and the same pin shapes in its LVT, RVT and SLVT
+# flavors (their LEF macros differ only in the Vt implant layers), so a swap leaves each routed wire where it was
+# and the round needs no route. Setup keeps 10 ps in hand against this extraction.
+repair_timing -setup -sequence "vt_swap" -skip_buffering -skip_gate_cloning -skip_pin_swap \
   -skip_buffer_removal -setup_margin 10
-report_corners "after sizing and vt swaps"
+report_corners "after vt swaps"
 
-# buffering, for long wires that sizing could not mend
-if {[worst_slack -max] < 0} {
+# sizing, then buffering for long wires, only where Vt swaps left less than 5 ps (times in ps); both change
+# footprints. signoff read setup about 4 ps below the flow's extraction on the A0 final database (run a0-route-8).
+if {[worst_slack -max] < 5} {
+  repair_timing -setup -sequence "sizeup" -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -setup_margin 10
+  report_corners "after sizing"
+}
+if {[worst_slack -max] < 5} {
   repair_timing -setup -setup_margin 10 -max_buffer_percent 0.5
   report_corners "after buffering"
 }
 
-repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+# hold buffers only for a hold miss on this extraction: the A0 repair stage left 5 ps in hand, and a buffer
+# needs a route
+if {[worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+  report_corners "after hold repair"
+}
 
-# only new and resized cells move; every unchanged cell is held where it is
-set held {}
+# a cell whose outline or pins changed: added, or a master other than a Vt flavor of its own
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+set reshaped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  lassign [$inst getLocation] x y
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] $x $y]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  if {![dict exists $before $name]
+      || [footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
+    incr reshaped
   }
 }
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+puts "b0 round 1: $reshaped cells added or changed in outline"
+
+# only new and resized cells move; every unchanged cell is held where it is. A round of Vt swaps alone moves
+# nothing and is not legalized.
+if {$reshaped} {
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] $x $y]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-check_placement -verbose
 
 set added 0
 set resized 0
@@ -112,6 +141,11 @@ if {[info exists ::env(B0_NO_ROUTE)] && $::env(B0_NO_ROUTE)} {
   global_route -end_incremental
   write_db $::env(STAGE_DIR)/b0_1_placed.odb
   write_def $::env(STAGE_DIR)/b0_1_placed.def
+} elseif {!$reshaped} {
+  # Vt swaps alone: the routed wires stand as they are, and no net is rerouted
+  global_route -end_incremental
+  puts "b0 round 1: no cell changed its outline, the routed wires are kept and no route is run"
+  write_db $::env(STAGE_DIR)/b0_1.odb
 } else {
   # every signal net is rerouted from its guides, since an incremental route of a routed database read back
   # from disk starts from router markers that it cannot clear (run a0-eco-1)
