@@ -142,10 +142,11 @@ if {[info exists ::env(B0_NO_ROUTE)] && $::env(B0_NO_ROUTE)} {
   write_db $::env(STAGE_DIR)/b0_1_placed.odb
   write_def $::env(STAGE_DIR)/b0_1_placed.def
 } elseif {!$reshaped} {
-  # Vt swaps alone: the routed wires stand as they are, and no net is rerouted
-  global_route -end_incremental
+  # Vt swaps alone: the routed wires stand as they are, and no net is rerouted. Ending the incremental global
+  # route drops the detailed wires of every net that it marked as changed, so the database is written first.
   puts "b0 round 1: no cell changed its outline, the routed wires are kept and no route is run"
   write_db $::env(STAGE_DIR)/b0_1.odb
+  global_route -end_incremental
 } else {
   # every signal net is rerouted from its guides, since an incremental route of a routed database read back
   # from disk starts from router markers that it cannot clear (run a0-eco-1)
