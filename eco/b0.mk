@@ -32,8 +32,11 @@ b0-config: $(B0_SDC)
 
 # round 1: sizing and vt swaps, then hold, legalized around the unchanged cells, every signal net rerouted
 B0_ROUND_1_INPUTS := $(B0_START) $(B0_SPEF) $(B0_SDC) constraints/flow_scan.sdc eco/b0_round_1.tcl flow/corners.tcl
-$(B0_STAGE)/b0_1.odb: $(B0_ROUND_1_INPUTS)
-	$(call stage,$(B0_ROUND) -log $(B0_STAGE)/b0_1.log eco/b0_round_1.tcl)
+# a round of Vt swaps alone lists them, and eco/b0_swap.tcl applies them to the routed database
+B0_SWAP := cd $(PROJECT) && STAGE_DIR=$(B0_STAGE) B0_START=$(B0_START) openroad -no_init -exit -threads $(BACKEND_THREADS)
+$(B0_STAGE)/b0_1.odb: $(B0_ROUND_1_INPUTS) eco/b0_swap.tcl
+	$(call stage,rm -f $(B0_STAGE)/b0_1_swaps.txt $@ && $(B0_ROUND) -log $(B0_STAGE)/b0_1.log eco/b0_round_1.tcl \
+		&& { test ! -f $(B0_STAGE)/b0_1_swaps.txt || $(B0_SWAP) -log $(B0_STAGE)/b0_1_swap.log eco/b0_swap.tcl; })
 
 # the same round stopped before its route, with the repaired placement written out
 $(B0_STAGE)/b0_1_placed.odb $(B0_STAGE)/b0_1_placed.def &: $(B0_ROUND_1_INPUTS)

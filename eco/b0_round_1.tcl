@@ -142,11 +142,20 @@ if {[info exists ::env(B0_NO_ROUTE)] && $::env(B0_NO_ROUTE)} {
   write_db $::env(STAGE_DIR)/b0_1_placed.odb
   write_def $::env(STAGE_DIR)/b0_1_placed.def
 } elseif {!$reshaped} {
-  # Vt swaps alone: the routed wires stand as they are, and no net is rerouted. Ending the incremental global
-  # route drops the detailed wires of every net that it marked as changed, so the database is written first.
-  puts "b0 round 1: no cell changed its outline, the routed wires are kept and no route is run"
-  write_db $::env(STAGE_DIR)/b0_1.odb
+  # Vt swaps alone keep every routed wire, but the incremental global route has already dropped the wires of
+  # the nets on the swapped cells here, and without it the resizer crashes in the router's callback. The swaps
+  # are listed instead and applied to the routed database in a session of its own (eco/b0_swap.tcl).
+  set swaps [open $::env(STAGE_DIR)/b0_1_swaps.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[lindex [dict get $before $name] 0] ne $master} {
+      puts $swaps [list $name $master]
+    }
+  }
+  close $swaps
   global_route -end_incremental
+  puts "b0 round 1: no cell changed its outline, so the swaps are listed and no route is run"
 } else {
   # every signal net is rerouted from its guides, since an incremental route of a routed database read back
   # from disk starts from router markers that it cannot clear (run a0-eco-1)
