@@ -18,6 +18,10 @@ sdc = ["build/flow/$variant/b0/constraints/func.sdc"]
 name = "shift"
 sdc = ["build/flow/$variant/b0/constraints/shift.sdc"]
 
+# the workload's activity at the b0 period, since power is judged at the period that func signs off
+[power]
+workload = "test=workload +period_ns=1.111"
+
 # every round starts from the routed a0 database, whose netlist, tree, pins and outline stay
 [frozen]
 start = "build/flow/$variant/6_final.odb"
