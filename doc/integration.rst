@@ -46,8 +46,9 @@ the clocks is needed at the chip level. Both clocks must run while their resets 
 
 Each clock has its own tree inside the block, so the chip delivers it to one pin. The port budgets below count
 from the mean clock arrival at the port registers, which the chip's tree must take into account. The arrivals
-were measured by scripts/clock_skew.tcl on the detailed-routed database of run a0-route-7, with the flow's
-extraction.
+were measured by scripts/clock_skew.tcl on the final A0 database of run a0-route-8, with the extraction of its
+hand-off views. B0 keeps the A0 clock tree and every routed wire (run b0-round-1), so its arrivals are the same
+by construction; they were not measured on the B0 database.
 
 .. list-table::
    :header-rows: 1
@@ -60,23 +61,23 @@ extraction.
    * - ``aclk``
      - slow
      - 3,046
-     - 288.0 ps
-     - 267.2 to 311.9 ps
+     - 286.9 ps
+     - 266.1 to 308.7 ps
    * - ``aclk``
      - fast
      - 3,046
-     - 182.5 ps
-     - 165.6 to 209.4 ps
+     - 182.0 ps
+     - 164.8 to 206.2 ps
    * - ``pclk``
      - slow
      - 87
-     - 149.1 ps
-     - 143.5 to 169.8 ps
+     - 131.7 ps
+     - 130.4 to 133.6 ps
    * - ``pclk``
      - fast
      - 87
-     - 98.1 ps
-     - 92.9 to 115.7 ps
+     - 85.4 ps
+     - 84.1 to 86.8 ps
 
 Port budgets
 ------------
@@ -146,9 +147,10 @@ Power
 -----
 
 The static IR drop budget of 3% per rail is used entirely inside the block, from its M8 and M9 supply pins. The
-block's own drop is 2.04% on the worse rail (signoff ir, run a0-route-7). The chip grid must keep its own drop to
-those pins within the chip's separate allowance. Power at the typical corner is 79.0 mW on the bench's workload,
-59.1 mW of it in the SRAMs, whose figures are the locked estimates because their views are typical only.
+block's own drop is 2.04% on the worse rail (signoff ir, run a0-route-8). The chip grid must keep its own drop to
+those pins within the chip's separate allowance. Power at the typical corner is 79.0 mW on the bench's workload
+(signoff power, run a0-route-8), 59.1 mW of it in the SRAMs, whose figures are the locked estimates because their
+views are typical only.
 
 Scan
 ----
@@ -173,7 +175,8 @@ chains. In shift mode both clocks run at 10 ns, ``scan_en`` is 1 and every clock
      - ``pclk``
      - 90
 
-The lengths were measured by scripts/scan_shift on the netlist of run a0-route-7.
+The lengths were measured by scripts/scan_shift on the final netlist of run a0-route-8. The B0 final netlist
+shifts through the same chains (scripts/scan_shift, run b0-round-1).
 
 Hand-off views
 --------------

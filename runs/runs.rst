@@ -219,3 +219,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - 0 router markers, no open net, slew and clock slew met
      - not measured
      - a0_route_8.rst
+   * - b0-round-1
+     - 8c44435, A0 final database of the a0-route-8 flow rebuilt from commit c38a108; round of commit 5249038
+     - B0 round 1 (three Vt swaps, no route), fill, GDS, signoff on the B0 final database: SIGNOFF PASS
+     - +0.012 at 1.111 ns in signoff (+0.014 on the A0 extraction)
+     - 0
+     - +0.006 fast in signoff; no hold buffer added
+     - 0
+     - 0 router markers, same routed nets as A0, signoff drc, lvs and routing pass
+     - 9,415 (signoff)
+     - b0_round_1.rst

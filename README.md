@@ -11,20 +11,23 @@ answered with SLVERR. Software programs it over APB4 on its own clock. The block
 in ASAP7 as one flat level, `knitting_smmu`, with 12 SRAM macros, for 865 MHz (A0) and
 900 MHz by timing ECO (B0).
 
-![final A0 database of the frozen RTL, run a0-route-8](runs/a0_route_8_final.png)
+![final B0 database, run b0-round-1](runs/b0_round_1_final.png)
 
-A0 is **signed off**: run a0-route-8 (flow of commit a103482) rebuilt the frozen netlist to the
-final database and GDS, and `signoff run signoff/knitting_smmu.toml` on it gave SIGNOFF PASS
-(28 passed; frozen, antenna, rebuilt, levels and faults not applicable), with setup +39.4 ps at
-SS and hold +6.1 ps at FF. The project's own scripts pass on that database beside their bad
-inputs (runs/a0_route_8.rst). The rtl check passed in that run but keeps its tool row in
-`signoff/pending`, because its verdict has changed between runs on equal inputs before.
-`make signoff` has not been run as one command from a clean clone. Rows of the table below that
-name run a0-route-7 have not been updated to run a0-route-8 yet; runs/signoff.csv holds the
-figures that `signoff run --record` wrote in run a0-route-8.
+A0 (865 MHz, 1.156 ns) has **SIGNOFF PASS**: run a0-route-8 (flow of commit a103482) built the frozen
+netlist to the final database and GDS, and `signoff run signoff/knitting_smmu.toml` on it gave
+SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels and faults not applicable), with setup
++39.4 ps at SS and hold +6.1 ps at FF. The same flow rebuilt that database once more from the
+committed files on a new machine, with every stage figure repeated (runs/b0_round_1.rst).
 
-B0 has not been routed or signed off. Round 1 on the repaired A0 database of run a0-route-7
-meets 1.111 ns before its route with two instances touched (run b0-round-1a).
+B0 (900 MHz, 1.111 ns) is reached by one timing ECO round on the routed A0 database: three Vt
+swaps on the accept path of the lookup slot, with no cell added, moved or resized and no wire
+changed (run b0-round-1, round of commit 5249038, B0 configuration of commit 46628ff). B0 has
+**SIGNOFF PASS** too: `signoff run signoff/knitting_smmu_b0.toml` on the B0 final database gave SIGNOFF
+PASS (29 passed; antenna, rebuilt, levels, faults and record not applicable), with setup +12.2 ps
+at SS and hold +6.1 ps at FF, 3 of 72,306 instances touched and 7.5% SLVT. runs/signoff.csv
+holds the figures that `--record` wrote for both configurations. The statement of work's
+sign-off run, `make signoff` as one command from a clean checkout, has not yet completed (see
+What is open), so release 1.0 is not marked.
 
 RTL freeze
 ----------
@@ -42,30 +45,30 @@ Targets and results
 -------------------
 
 Each figure names the run that made it. The RTL of every figure below is that of commit
-8c44435. Figures that rest on the typical-only SRAM views are estimates.
+8c44435. Figures that rest on the typical-only SRAM views are estimates. Run a0-route-8 is the A0
+final database, and run b0-round-1 the B0 round on it.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| hit throughput | at least 98 per 100 cycles | 100 | bench `workload` (signoff bench check) |
-| hit latency | at most 6 cycles | 6 | bench `workload` |
-| bench runs | all pass | 11 of 11, and gatesim 22 of 22 on the final netlist | runs/a0_route_7.rst |
-| line and branch coverage | 90% | 99.3% lines, 99.0% branches | signoff coverage, run a0-route-7 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (100%), control 20 of 20 | signoff mutants, run a0-route-7 |
-| cells | about 50,000 | 56,088 logic cells at NUM_WALKERS 6, about 12% over | signoff size, run a0-route-7; sizing in runs/a0_sizing.rst |
-| aclk period, A0 | 1.156 ns | met: signoff slack passes in func and shift at SS, TT and FF, +39.4 ps at SS | runs/a0_route_8.rst |
-| aclk period, B0 | 1.111 ns | +2.43 ps before any change on the flow's extraction of the A0 final database; round 1 before its route: +10.93 ps with 2 of 72,335 instances touched (one Vt swap, one hold buffer); not routed, not signed off | runs/b0_round_1a.rst |
-| hold | clean at both corners | clean in func and shift, worst +6.1 ps at FF (signoff slack) | runs/a0_route_8.rst |
-| utilization at floorplan | 56% | 56.0% | runs/a0_route_3.rst |
-| outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | runs/a0_route_3.rst |
-| SLVT share | at most 28% (20% planned in A0) | A0 7.5% of final cells (4,997 of 66,636, scripts/slvt_share); B0 not built | runs/a0_route_7.rst |
-| static IR drop | 3% per rail | 2.04% on the worse rail (signoff ir) | runs/a0_route_7.rst |
-| power | reported | 79.0 mW at the typical corner (signoff power, on the SRAMs' locked figures) | runs/a0_route_7.rst |
-| DRC, LVS, antennas | clean | router: no marker after the repair stage's reroute; signoff drc passes on the deck's 68 sampled windows; lvs and routing: no open net; signoff has no antenna rules for the kit, and the flow's check_antennas finds none | runs/a0_route_7.rst |
-| clock slew | 60 ps | met on the final database (signoff clocks), 22.3 ps worst at TT on the routed database | runs/a0_route_8.rst |
-| signal slew | 320 ps | met on the final database (signoff electrical); 6 pins up to 373.4 ps at SS before the repair stage | runs/a0_route_7.rst |
-| B0 instances touched | at most 3% of A0's over all rounds | 2 of 72,335 (0.003%) in round 1 before its route (scripts/eco_touched) | runs/b0_round_1a.rst |
-| scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist (scripts/scan_shift) | runs/a0_route_7.rst |
-| SRAM clock pins | balanced against their flip-flops (30 ps) | -13.4 to +22.7 ps on the repair stage's extraction (scripts/clock_skew.tcl) | runs/a0_route_7.rst |
+| target | specification | A0 | B0 | run |
+|---|---|---|---|---|
+| hit throughput | at least 98 per 100 cycles | 100 | 100 | bench `workload` (signoff bench, goals) |
+| hit latency | at most 6 cycles | 6 | 6 | bench `workload` |
+| bench runs | all pass | 11 of 11 on the RTL; gatesim passes on the final netlist | gatesim 22 of 22 on the B0 final netlist | signoff bench and gatesim |
+| line and branch coverage | 90% | 99.3% lines (1,643 of 1,654), 99.0% branches (789 of 797) | same RTL | signoff coverage, commit c38a108 (runs/b0_round_1.rst) |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, control 20 of 20 | same RTL | signoff mutants, commit c38a108 (runs/b0_round_1.rst) |
+| cells | about 50,000 | 56,088 logic cells at NUM_WALKERS 6, about 12% over | same netlist | signoff size; sizing in runs/a0_sizing.rst |
+| aclk period | 1.156 ns (A0), 1.111 ns (B0) | met in func and shift at SS, TT and FF, +39.4 ps at SS | met in func and shift at SS, TT and FF, +12.2 ps at SS (signoff slack) | runs/a0_route_8.rst, runs/b0_round_1.rst |
+| hold | clean at both corners | worst +6.1 ps at FF | worst +6.1 ps at FF | signoff slack |
+| instances touched by ECO | at most 3% of A0's over all rounds | | 3 of 72,306 (0.004%), three Vt swaps in round 1 (scripts/eco_touched) | runs/b0_round_1.rst |
+| SLVT share | at most 28% (20% planned in A0) | 7.5% (5,001 of 66,607) | 7.5% (5,004 of 66,607) | scripts/slvt_share, runs a0-route-8 and b0-round-1 |
+| utilization at floorplan | 56% | 56.0% | unchanged | runs/a0_route_3.rst |
+| outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | unchanged (signoff frozen) | runs/a0_route_3.rst |
+| static IR drop | 3% per rail | 2.04% on the worse rail | 2.10% on the worse rail | signoff ir |
+| power | reported | 79.0 mW at the typical corner, workload at 1.156 ns | 81.3 mW at the typical corner, workload at 1.111 ns | signoff power, on the SRAMs' locked figures |
+| DRC, LVS, antennas | clean | no router marker after the repair stage's reroute; signoff drc passes on the deck's 68 sampled windows; lvs and routing find no open net; signoff has no antenna rules for the kit, and the flow's check_antennas finds none | the same routed nets as A0 (no route in the round); signoff drc, lvs and routing pass | runs/a0_route_8.rst, runs/b0_round_1.rst |
+| clock slew | 60 ps | met (signoff clocks), 22.3 ps worst at TT on the routed database | met (signoff clocks) | signoff clocks |
+| signal slew | 320 ps | met on the final database (signoff electrical); 8 pins up to 358.4 ps at SS before the repair stage | met (signoff electrical) | signoff electrical |
+| scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist | all 16 shift on the B0 netlist | scripts/scan_shift |
+| SRAM clock pins | balanced against their flip-flops (30 ps) | -14.8 to +21.3 ps on the extraction of the hand-off views | same tree and wires | scripts/clock_skew.tcl, run a0-route-8 |
 
 What is closed
 --------------
@@ -76,53 +79,42 @@ What is closed
 - Constraints for `func` and `shift`, synthesis, floorplan, macro and pin placement, taps,
   power grid to M9, scan flip-flop swap and stitching, placement, clock tree, global and
   detailed route, the repair stage, fill and GDS, all as the project's own Tcl stages (flow/).
-  Run a0-route-7 went through all of them. Its detailed route converged to no marker in five
-  passes (2 h 22 min), and the repair stage's reroute of all 68,103 signal nets after a real
-  repair (9 cells) converged to no marker in five passes (2 h 52 min).
-- The open net of runs a0-route-5 and a0-route-6 is gone: with bank 1 of the stall queues one
-  2.16 um step lower, signoff routing and lvs find no open net on both databases of run
-  a0-route-7, so the routing, lvs and parasitics rows are removed.
-- Signal slew: the repair stage mends the six SS pins that detailed route left over 320 ps, and
-  signoff electrical passes on the final database.
-- On the final database of run a0-route-7, signoff's lock, size, placement, structure, design,
-  lvs, crossings, equiv, parasitics, electrical (apart from its removed row), corners, slack
-  (func and shift, SS, TT and FF), grid, coverage, bench, power, macros, routing, gatesim, ir,
-  drc (on the deck's 68 sampled windows) and mutants pass.
-  rtl, exceptions, constrained, sdc and goals pass as well; clocks is open on its pending row.
-- The project's own scripts pass on that database, each beside the bad input it must refuse:
-  scan shift through all 16 chains, clock skew at the SRAM clock pins and port registers, the
-  SLVT share and the co-simulation of the netlist against the RTL (run a0-route-7).
-- B0 timing: the A0 final database meets 1.111 ns on the flow's extraction before any change
-  (+2.43 ps), and round 1 keeps its margins with two instances touched (run b0-round-1a).
-- Coverage is in CI through signoff's function checks.
+  In run a0-route-8 detailed route converged to no marker in seven passes, and the repair
+  stage's reroute of all 68,067 signal nets after a real repair (17 cells) in eight.
+- A0 sign-off: SIGNOFF PASS on the final database of run a0-route-8, with the project's own
+  scripts passing beside the bad input that each must refuse: scan shift through all 16 chains,
+  clock skew at the SRAM clock pins and port registers, the SLVT share and the co-simulation of
+  the netlist against the RTL.
+- B0 sign-off: one ECO round (eco/b0_round_1.tcl, eco/b0_swap.tcl) of three Vt swaps, with no
+  route, since every ASAP7 cell has the same outline and pin shapes in its three Vt flavors.
+  SIGNOFF PASS for `knitting_smmu_b0` at 1.111 ns, frozen logic, tree, pins and outline
+  unchanged, 3 of 72,306 instances touched (scripts/eco_touched, which refuses a 4% resize),
+  SLVT 7.5% (run b0-round-1). Review finding DR-15 is closed by that run.
+- Coverage and mutants are in CI through signoff's function checks.
 
 What is open
 ------------
 
 Every open sign-off item is listed in `signoff/pending` with its reason.
 
-- Clock slew is closed: with the pclk reset synchronizer placed among the other pclk flip-flops,
-  signoff clocks passes on the final database of run a0-route-8 (worst clock pin 22.3 ps at TT
-  on its routed database), and the pending row is removed.
-- rtl: the check's verdict is not stable on equal inputs. It passed in the first signoff run
-  of run a0-route-5, failed later on the same database, netlist and RTL (and on run
-  a0-route-6) with `u_regs.drain_start` reported as differing on a witness that leaves the
-  retimed register `u_regs.target` free on both sides, and passed again on run a0-route-7.
-  The row is a tool row. `make rtl-cosim` stands in: `drain_start` and all 50 functional
-  outputs equal the RTL's in each of 400,000 cycles (runs/rtl_cosim_1.rst). It is one seed,
-  not a proof.
-- The repair stage has been shown clean on a real change, not on a null change
-  (`make eco-null`).
-- `make signoff` has not been run from a clean clone. The A0 hand-off views of run a0-route-7
-  (GDS, LEF, Liberty at both corners in separate sessions, netlist, SPEF, SDC) were written
-  by flow/views.tcl run by hand, because make would first have rebuilt the stages from the
-  later placement fix.
-- B0 has not been routed or signed off: round 1's reroute, fill, GDS, `make signoff-b0` and the
-  B0 views are still to run, so review finding DR-15 stays open.
-- Hold buffers: 3,652 in run a0-route-7 (3,269 after the tree, 383 at global route), against
-  3,137 in run a0-route-5. Their chains start at flip-flop outputs and at input ports, whose
-  budgets start at the mean clock arrival with no minimum delay; the clock-gate groups sit
-  inside the spread of the ungated flip-flops (run a0-route-6), so the tree was left as it is.
+- `make signoff` has not yet completed as one command from a clean clone. A clean clone of
+  commit f7b0470 built A0 to GDS and ran the own scripts, then stopped at the B0 round, because
+  make had read the B0 rule of that commit, which the later commit 5249038 corrected; the clone
+  was fast-forwarded while it ran. A second `make signoff` in that clone, at commit 46628ff,
+  was started to finish it.
+- rtl (A0): a tool row. The check's verdict changed between runs on equal inputs (runs
+  a0-route-5 to a0-route-7, where `u_regs.drain_start` was once reported as differing on a
+  witness that leaves the retimed register `u_regs.target` free on both sides). It passed in
+  run a0-route-8 on A0 and in run b0-round-1 on B0. `make rtl-cosim` stands in:
+  `drain_start` and all 50 functional outputs equal the RTL's in each of 400,000 cycles. It is
+  one seed, not a proof.
+- The repair stage's full reroute has been shown clean after real changes (runs a0-route-7 and
+  a0-route-8), not on a null change (`make eco-null`).
+- The B0 hand-off views (`make views-b0`) have not been written from make yet.
+- Hold buffers: 3,616 in run a0-route-8 (3,238 after the tree, 375 at global route, 3 in the
+  repair stage). Their chains start at flip-flop outputs and at input ports, whose budgets start
+  at the mean clock arrival with no minimum delay; the clock-gate groups sit inside the spread
+  of the ungated flip-flops (run a0-route-6), so the tree was left as it is.
 - CI took 1,101 s (18 minutes) on a clean clone of commit a103482 on fifteen cores, and 27
   minutes when confined to four (run ci-place). Global placement with its repair is most of it.
 - The rtl check rests on random cycles for 1,510 of 33,880 compare points, behind registers
@@ -160,7 +152,7 @@ more than half of the run.
 | `make b0-trial` | repair of the routed database against the B0 period, without writing it |
 | `make b0-sdc` | the B0 constraints: eco/b0_sdc.patch applied to copies of func.sdc and shift.sdc |
 | `make b0-config` | the B0 sign-off configuration read by signoff, and the lock |
-| `make b0-round-1` | B0 round 1 on the repaired A0 database, with its full reroute |
+| `make b0-round-1` | B0 round 1 on the repaired A0 database: Vt swaps applied with every wire kept, or a full reroute when a cell changes its outline |
 | `make b0-round-1-placed` | the same round stopped before its route (`B0_NO_ROUTE=1`) |
 | `make b0-finish b0-gds` | fill, netlist and GDS of the B0 database, by the A0 scripts |
 | `make b0-touched`, `make b0-touched-fails` | instances the B0 rounds touched against A0 (at most 3%), and a 4% resize refused |
