@@ -229,3 +229,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - 0 router markers, same routed nets as A0, signoff drc, lvs and routing pass
      - 9,415 (signoff)
      - b0_round_1.rst
+   * - a0-eco-2
+     - 8c44435, detailed-routed database of the b0-round-1 rebuild, flow of commit a103482
+     - repair stage with no repair (``make eco-null``): every signal net rerouted from its guides
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers in seven passes, no antenna violation
+     - not measured
+     - a0_eco_2.rst

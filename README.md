@@ -80,7 +80,9 @@ What is closed
   power grid to M9, scan flip-flop swap and stitching, placement, clock tree, global and
   detailed route, the repair stage, fill and GDS, all as the project's own Tcl stages (flow/).
   In run a0-route-8 detailed route converged to no marker in seven passes, and the repair
-  stage's reroute of all 68,067 signal nets after a real repair (17 cells) in eight.
+  stage's reroute of all 68,067 signal nets after a real repair (17 cells) in eight. On a null
+  change (`make eco-null`, run a0-eco-2) that reroute repeats the detailed route, marker for
+  marker, to none in seven passes.
 - A0 sign-off: SIGNOFF PASS on the final database of run a0-route-8, with the project's own
   scripts passing beside the bad input that each must refuse: scan shift through all 16 chains,
   clock skew at the SRAM clock pins and port registers, the SLVT share and the co-simulation of
@@ -108,8 +110,6 @@ Every open sign-off item is listed in `signoff/pending` with its reason.
   run a0-route-8 on A0 and in run b0-round-1 on B0. `make rtl-cosim` stands in:
   `drain_start` and all 50 functional outputs equal the RTL's in each of 400,000 cycles. It is
   one seed, not a proof.
-- The repair stage's full reroute has been shown clean after real changes (runs a0-route-7 and
-  a0-route-8), not on a null change (`make eco-null`).
 - The B0 hand-off views (`make views-b0`) have not been written from make yet.
 - Hold buffers: 3,616 in run a0-route-8 (3,238 after the tree, 375 at global route, 3 in the
   repair stage). Their chains start at flip-flop outputs and at input ports, whose budgets start
