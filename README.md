@@ -92,24 +92,24 @@ What is closed
   SIGNOFF PASS for `knitting_smmu_b0` at 1.111 ns, frozen logic, tree, pins and outline
   unchanged, 3 of 72,306 instances touched (scripts/eco_touched, which refuses a 4% resize),
   SLVT 7.5% (run b0-round-1). Review finding DR-15 is closed by that run.
+- rtl: the check passed in three runs of signoff 1.6d in a row (A0 in runs a0-route-8 and
+  release-1, B0 in run b0-round-1), after its verdict had changed between runs on equal inputs
+  in runs a0-route-5 to a0-route-7; its tool row is removed, and `signoff/pending` is empty.
+  `make rtl-cosim` still runs beside it (all 50 functional outputs and `drain_start` equal the
+  RTL's in each of 400,000 cycles).
 - Coverage and mutants are in CI through signoff's function checks.
 
 What is open
 ------------
 
-Every open sign-off item is listed in `signoff/pending` with its reason.
+No sign-off item is open in `signoff/pending`.
 
 - `make signoff` has not yet completed as one command from a clean clone. A clean clone of
   commit f7b0470 built A0 to GDS and ran the own scripts, then stopped at the B0 round, because
   make had read the B0 rule of that commit, which the later commit 5249038 corrected; the clone
   was fast-forwarded while it ran. A second `make signoff` in that clone, at commit 46628ff,
-  was started to finish it.
-- rtl (A0): a tool row. The check's verdict changed between runs on equal inputs (runs
-  a0-route-5 to a0-route-7, where `u_regs.drain_start` was once reported as differing on a
-  witness that leaves the retimed register `u_regs.target` free on both sides). It passed in
-  run a0-route-8 on A0 and in run b0-round-1 on B0. `make rtl-cosim` stands in:
-  `drain_start` and all 50 functional outputs equal the RTL's in each of 400,000 cycles. It is
-  one seed, not a proof.
+  reused those stages and gave SIGNOFF PASS for `knitting_smmu` (run release-1); its B0 run had
+  not finished when this was written.
 - The B0 hand-off views (`make views-b0`) have not been written from make yet.
 - Hold buffers: 3,616 in run a0-route-8 (3,238 after the tree, 375 at global route, 3 in the
   repair stage). Their chains start at flip-flop outputs and at input ports, whose budgets start
