@@ -42,6 +42,7 @@ Sign-off
 ::
 
     SIGNOFF PASS knitting_smmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS knitting_smmu_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -51,20 +52,18 @@ Sign-off
      - B0 (1.111 ns)
    * - setup, SS
      - +39.4 ps
-     - not finished
+     - +12.2 ps
    * - hold, FF
      - +6.1 ps
-     - not finished
+     - +6.1 ps
    * - power, TT
      - 79.0 mW
-     - not finished
+     - 81.3 mW
    * - IR drop, worse rail
      - 2.04%
-     - not finished
-
-The B0 configuration's run had not finished when this record was written.
+     - 2.10%
 
 The rtl check passed on A0 with its tool row still in signoff/pending, and signoff noted that nothing fails
 under that row. It has now passed in three runs of signoff 1.6d in a row (A0 in runs a0-route-8 and
-release-1, B0 in run b0-round-1), so the row is removed. The ``--record`` figures equal those in
-runs/signoff.csv.
+release-1, B0 in run b0-round-1), so the row is removed. The ``--record`` figures of both configurations
+equal those in runs/signoff.csv, and the second call of ``make signoff`` ended with exit 0 after 103 min.

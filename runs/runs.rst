@@ -239,3 +239,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - 0 router markers in seven passes, no antenna violation
      - not measured
      - a0_eco_2.rst
+   * - release-1
+     - 8c44435, clean clone, make signoff at f7b0470 and then at 46628ff
+     - every stage to GDS for A0 and B0, own scripts, views, both signoff configurations: SIGNOFF PASS twice
+     - +0.039 (A0 at 1.156 ns), +0.012 (B0 at 1.111 ns) in signoff
+     - 0
+     - +0.006 fast in signoff, both
+     - 0
+     - 0 router markers, final DEFs identical to run b0-round-1
+     - 9,415 (signoff)
+     - release_1.rst

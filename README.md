@@ -25,9 +25,13 @@ changed (run b0-round-1, round of commit 5249038, B0 configuration of commit 466
 **SIGNOFF PASS** too: `signoff run signoff/knitting_smmu_b0.toml` on the B0 final database gave SIGNOFF
 PASS (29 passed; antenna, rebuilt, levels, faults and record not applicable), with setup +12.2 ps
 at SS and hold +6.1 ps at FF, 3 of 72,306 instances touched and 7.5% SLVT. runs/signoff.csv
-holds the figures that `--record` wrote for both configurations. The statement of work's
-sign-off run, `make signoff` as one command from a clean checkout, has not yet completed (see
-What is open), so release 1.0 is not marked.
+holds the figures that `--record` wrote for both configurations.
+
+**Release 1.0** is commit 46628ff: `make signoff` in a clean clone gave SIGNOFF PASS for
+`knitting_smmu` and `knitting_smmu_b0`, with every own script passing beside its bad input and
+the views of both final databases written (run release-1). The clone took two calls, since the
+first, at commit f7b0470, stopped at the B0 round after the checkout was moved on under it
+(runs/release_1.rst).
 
 RTL freeze
 ----------
@@ -104,13 +108,9 @@ What is open
 
 No sign-off item is open in `signoff/pending`.
 
-- `make signoff` has not yet completed as one command from a clean clone. A clean clone of
-  commit f7b0470 built A0 to GDS and ran the own scripts, then stopped at the B0 round, because
-  make had read the B0 rule of that commit, which the later commit 5249038 corrected; the clone
-  was fast-forwarded while it ran. A second `make signoff` in that clone, at commit 46628ff,
-  reused those stages and gave SIGNOFF PASS for `knitting_smmu` (run release-1); its B0 run had
-  not finished when this was written.
-- The B0 hand-off views (`make views-b0`) have not been written from make yet.
+- `make signoff` has not been run from a clean clone as one uninterrupted call: run release-1
+  took two calls in the same clone (at f7b0470, stopped at the B0 round, then at 46628ff,
+  which reused the A0 stages by content and passed).
 - Hold buffers: 3,616 in run a0-route-8 (3,238 after the tree, 375 at global route, 3 in the
   repair stage). Their chains start at flip-flop outputs and at input ports, whose budgets start
   at the mean clock arrival with no minimum delay; the clock-gate groups sit inside the spread
