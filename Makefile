@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/skew.mk
 include eco/b0.mk
+include flow/c0.mk
 include tests/cosim.mk
 
 

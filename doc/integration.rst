@@ -57,27 +57,37 @@ by construction; they were not measured on the B0 database.
      - Corner
      - Port registers
      - Mean arrival
-     - Spread
+     - Range
+     - Spread, planned under 30 ps
    * - ``aclk``
      - slow
      - 3,046
      - 286.9 ps
      - 266.1 to 308.7 ps
+     - 42.6 ps, unmet
    * - ``aclk``
      - fast
      - 3,046
      - 182.0 ps
      - 164.8 to 206.2 ps
+     - 41.4 ps, unmet
    * - ``pclk``
      - slow
      - 87
      - 131.7 ps
      - 130.4 to 133.6 ps
+     - 3.2 ps
    * - ``pclk``
      - fast
      - 87
      - 85.4 ps
      - 84.1 to 86.8 ps
+     - 2.7 ps
+
+The plan (Clocking) holds the skew between the port registers under 30 ps, because every port budget counts
+from their mean arrival. The ``aclk`` port registers miss that figure at both corners in run a0-route-8, with a
+spread of 42.6 ps at the slow corner and 41.4 ps at the fast corner against the plan's 30 ps. The miss is open.
+scripts/clock_skew.tcl reports these arrivals but does not check them against the plan's figure.
 
 Port budgets
 ------------
@@ -198,6 +208,23 @@ Register access
 Only privileged accesses (``apb_pprot[0]`` = 1) are served. An unprivileged access, an access to an unmapped
 offset, a ``TLBI_CMD`` write of kind 3, and any access while the ``aclk`` domain is in reset or clearing complete
 with PSLVERR and have no effect.
+
+The bridge takes each request in the setup phase and does not read ``apb_penable``. It starts an access in a
+``pclk`` cycle in which ``apb_psel`` is high, ``apb_pready`` is low and no earlier access is open in the bridge.
+The cycle in which ``apb_pready`` is high ends the current access and is never taken as a new setup phase, so
+an APB4 master can hold ``apb_psel`` high from one access phase into the next setup phase with no idle cycle.
+The next setup phase is then seen at once. An access refused in the ``pclk`` half (unprivileged, or while the
+``aclk`` domain is offline) still completes in the cycle after its setup phase. Any other access waits until the
+``aclk`` half has closed the previous handshake, which at the specified clocks adds one wait state, so a
+flip-flop register takes 7 ``pclk`` cycles instead of 6. ``apb_pready`` is high for one cycle per access, and
+``apb_pslverr`` is valid only in that cycle and is low again in the next, so an error does not carry into the
+following access.
+
+No bench run covers this case. In every run of the bench (``workload``, ``misses``, ``faults``, ``order``,
+``unmatched``, ``invalidate``, ``ptw_error``, ``registers``, ``areset``, ``preset`` and ``random``) the APB master
+drops ``apb_psel`` for at least one ``pclk`` cycle after each access. The bench is locked, so this stays an open
+weakness. The behaviour above is read from the RTL and was seen in a short RTL simulation outside the bench,
+which the repository does not keep.
 
 ``CTX_TTBR_LO`` writes go to one staging register shared by all contexts, and ``CTX_TTBR_HI`` commits the staged
 low half with its own value. Software writes ``CTX_TTBR_LO`` and then ``CTX_TTBR_HI`` of one context, with no other

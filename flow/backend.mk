@@ -1,15 +1,15 @@
 # the router's result depends on the thread count, so every back-end stage runs at this one
 BACKEND_THREADS := 12
-BACKEND := cd $(PROJECT) && STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
+BACKEND := cd $(PROJECT) && $(STAGE_VALUES) SDC_DIR=$(SDC_DIR) STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
 
 .PHONY: cts global-route route router-markers eco eco-null finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed
 
-$(STAGE)/4_cts.odb: $(STAGE)/3_3_detail_place.odb flow/cts.tcl flow/corners.tcl constraints/func.sdc \
-		constraints/flow_scan.sdc
+$(STAGE)/4_cts.odb: $(STAGE)/3_3_detail_place.odb flow/cts.tcl flow/corners.tcl $(SDC_DIR)/func.sdc \
+		constraints/flow_scan.sdc $(HOLD_INPUTS)
 	$(call stage,$(BACKEND) -log $(STAGE)/4_cts.log flow/cts.tcl)
 
-$(STAGE)/5_1_grt.odb: $(STAGE)/4_cts.odb flow/global_route.tcl flow/corners.tcl constraints/func.sdc \
-		constraints/flow_scan.sdc
+$(STAGE)/5_1_grt.odb: $(STAGE)/4_cts.odb flow/global_route.tcl flow/corners.tcl $(SDC_DIR)/func.sdc \
+		constraints/flow_scan.sdc $(HOLD_INPUTS)
 	$(call stage,$(BACKEND) -log $(STAGE)/5_1_grt.log flow/global_route.tcl)
 
 $(STAGE)/5_2_route.odb: $(STAGE)/5_1_grt.odb flow/detail_route.tcl
@@ -26,7 +26,7 @@ router-markers: $(STAGE)/5_2_markers.txt
 
 # repair on extracted parasitics; after any change every signal net is rerouted from its guides
 ECO_INPUTS := $(STAGE)/5_2_route.odb $(STAGE)/5_2_route.spef flow/eco.tcl flow/corners.tcl \
-	constraints/func.sdc constraints/flow_scan.sdc
+	$(SDC_DIR)/func.sdc constraints/flow_scan.sdc
 $(STAGE)/5_3_eco.odb: $(ECO_INPUTS)
 	$(call stage,$(BACKEND) -log $(STAGE)/5_3_eco.log flow/eco.tcl)
 
@@ -78,10 +78,10 @@ scan-shift-placed: $(STAGE)/3_3_detail_place.v
 	scripts/scan_shift $(STAGE)/3_3_detail_place.v $(STAGE)/scan_shift_placed
 
 # hand-off views, one corner a session, since with both loaded the fast model gets slow delays
-views: $(STAGE)/6_final.odb $(STAGE)/6_final.v $(STAGE)/6_final.gds flow/views.tcl
-	cd $(PROJECT) && CORNERS=slow STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS) \
+views: $(STAGE)/6_final.odb $(STAGE)/6_final.v $(STAGE)/6_final.gds flow/views.tcl $(SDC_DIR)/func.sdc
+	cd $(PROJECT) && CORNERS=slow STAGE_DIR=$(STAGE) VIEWS_SDC=$(SDC_DIR)/func.sdc DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS) \
 		-log $(STAGE)/views_slow.log flow/views.tcl
-	cd $(PROJECT) && CORNERS=fast STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS) \
+	cd $(PROJECT) && CORNERS=fast STAGE_DIR=$(STAGE) VIEWS_SDC=$(SDC_DIR)/func.sdc DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS) \
 		-log $(STAGE)/views_fast.log flow/views.tcl
 	cp $(STAGE)/6_final.v $(STAGE)/views/knitting_smmu.v
 	cp $(STAGE)/6_final.gds $(STAGE)/views/knitting_smmu.gds

@@ -15,4 +15,5 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64 fakeram_32x46}
 
 set_dont_use $::env(DONT_USE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-read_sdc constraints/func.sdc
+# the constraints of the configuration being built (SDC_DIR), or the project's
+read_sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/func.sdc

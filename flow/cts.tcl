@@ -2,7 +2,9 @@ read_db $::env(STAGE_DIR)/3_3_detail_place.odb
 set block [ord::get_db_block]
 
 source flow/corners.tcl
-read_sdc constraints/func.sdc
+# the constraints of the configuration being built (SDC_DIR), or the project's
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+read_sdc $sdc_dir/func.sdc
 read_sdc constraints/flow_scan.sdc
 
 # the platform estimates clock wires at 51 ohm/um, and the tree is routed on m5 and above
@@ -159,7 +161,7 @@ write_db $::env(STAGE_DIR)/4_1_tree.odb
 # port budgets follow the built tree, so the constraints are read again
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 read_sdc constraints/flow_scan.sdc
 estimate_parasitics -placement
 
@@ -354,7 +356,9 @@ report_corners "before repair"
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 30
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# hold keeps 10 ps in hand, or the configuration's margin (HOLD_MARGIN, in ps)
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set cells_hold [llength [$block getInsts]]
 puts "cts: [expr {$cells_setup - $cells_before}] cells from setup repair, [expr {$cells_hold - $cells_setup}] hold buffers"
 

@@ -7,8 +7,10 @@ set null [expr {[info exists ::env(ECO_NULL)] && $::env(ECO_NULL)}]
 set name [expr {$null ? "5_3_null" : "5_3_eco"}]
 
 source flow/corners.tcl
+# the constraints of the configuration being built (SDC_DIR), or the project's
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 read_sdc constraints/flow_scan.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -15,14 +15,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at the starting utilization, height to width 4:3
-set utilization 0.56
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# core at the starting utilization, height to width 4:3; or, where the configuration gives the core in sites
+# and rows (CORE_SITES, CORE_ROWS), that core, with the utilization as a result
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {$site_width * ceil(sqrt($core_area * 3.0 / 4.0) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_width * 4.0 / 3.0 / $row_height)}]
+if {[info exists ::env(CORE_SITES)] && [info exists ::env(CORE_ROWS)]} {
+  set core_width [expr {$site_width * $::env(CORE_SITES)}]
+  set core_height [expr {$row_height * $::env(CORE_ROWS)}]
+} else {
+  set utilization 0.56
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_width [expr {$site_width * ceil(sqrt($core_area * 3.0 / 4.0) / $site_width)}]
+  set core_height [expr {$row_height * ceil($core_width * 4.0 / 3.0 / $row_height)}]
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: utilization %.1f%% of the core" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # the margin leaves room for the pins and the endcaps
 set margin 2.16

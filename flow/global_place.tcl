@@ -4,7 +4,9 @@ source flow/corner.tcl
 # signals stay on m2 to m7, since m8 and m9 carry only power
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+# target density 0.60, or the configuration's (PLACE_DENSITY)
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven
 
 # The placer left the pclk reset synchronizer half-way between presetn on the south edge and the APB island
 # in the north, and its leaf clock net then ran 88 um to it, with a clock slew of 74 ps at TT against 60

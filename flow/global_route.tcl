@@ -1,8 +1,10 @@
 read_db $::env(STAGE_DIR)/4_cts.odb
 
 source flow/corners.tcl
+# the constraints of the configuration being built (SDC_DIR), or the project's
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 read_sdc constraints/flow_scan.sdc
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
@@ -41,7 +43,9 @@ global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/5_1_cong
 # (3.6 ps on average, 25 ps at the 5th percentile, run a0-route-5), so setup is repaired with 30 ps in hand
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# hold keeps 10 ps in hand, or the configuration's margin (HOLD_MARGIN, in ps)
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/5_1_congestion_timing.rpt

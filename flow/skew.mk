@@ -1,5 +1,5 @@
 SKEW_THREADS := 4
-clock_skew = DATABASE=$(1) DONT_USE='$(DONT_USE)' \
+clock_skew = DATABASE=$(1) SDC_DIR=$(SDC_DIR) DONT_USE='$(DONT_USE)' \
 	$(if $(SPEF_SLOW)$(SPEF_FAST),SPEF_SLOW='$(SPEF_SLOW)' SPEF_FAST='$(SPEF_FAST)') \
 	openroad -no_init -exit -threads $(SKEW_THREADS) scripts/clock_skew.tcl
 

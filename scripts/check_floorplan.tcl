@@ -37,6 +37,21 @@ if {abs($aspect - 4.0 / 3.0) > 0.02} {
 }
 
 # utilization: 56% at the floorplan, grown only by scan flops and repair buffers since
+# a configuration that fixes its core in sites and rows (CORE_SITES, CORE_ROWS) must have that core, and one with
+# a die goal (MAX_DIE_AREA, um2) a die within it
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+puts [format "die %.3f x %.3f um, %.1f um2" [um [$die dx]] [um [$die dy]] $die_area]
+if {[info exists ::env(CORE_SITES)] && [info exists ::env(CORE_ROWS)]} {
+  set sites [expr {[$core dx] / 54.0}]
+  set rows [expr {[$core dy] / 270.0}]
+  if {abs($sites - $::env(CORE_SITES)) > 1e-6 || abs($rows - $::env(CORE_ROWS)) > 1e-6} {
+    fail [format "core is %.2f sites by %.2f rows, not %d by %d" $sites $rows $::env(CORE_SITES) $::env(CORE_ROWS)]
+  }
+}
+if {[info exists ::env(MAX_DIE_AREA)] && $die_area > $::env(MAX_DIE_AREA)} {
+  fail [format "die area %.1f um2 is over the goal of %s um2" $die_area $::env(MAX_DIE_AREA)]
+}
+
 set macro_area 0.0
 set cell_area 0.0
 set macros {}
@@ -111,6 +126,46 @@ foreach inst $macros {
 }
 
 # pins: interface by edge, address channels beside the middle band, data channels beside the south band
+# channels: the edge of each macro that holds its signal pins faces at least 14 um of free core, up to the next
+# macro beside it or the core's edge
+foreach inst $macros {
+  set box [$inst getBBox]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    lappend pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  }
+  if {![llength $pin_x]} {
+    continue
+  }
+  set pin_x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set edge west
+    set room [expr {[$box xMin] - [$core xMin]}]
+  } else {
+    set edge east
+    set room [expr {[$core xMax] - [$box xMax]}]
+  }
+  foreach other $macros {
+    set second [$other getBBox]
+    if {$other == $inst || [$second yMax] <= [$box yMin] || [$second yMin] >= [$box yMax]} {
+      continue
+    }
+    if {$edge eq "west" && [$second xMax] <= [$box xMin]} {
+      set room [expr {min($room, [$box xMin] - [$second xMax])}]
+    } elseif {$edge eq "east" && [$second xMin] >= [$box xMax]} {
+      set room [expr {min($room, [$second xMin] - [$box xMax])}]
+    }
+  }
+  if {[um $room] < 14.0} {
+    fail [format "macro %s faces a channel of %.2f um on its %s edge, where its pins are, under 14 um" \
+      [$inst getName] [um $room] $edge]
+  }
+}
+
 proc side {bterm} {
   global die
   set box [[lindex [$bterm getBPins] 0] getBBox]

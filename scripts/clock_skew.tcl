@@ -20,7 +20,7 @@ if {![file isfile $database]} {
 read_db $database
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/func.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics

@@ -89,7 +89,7 @@ What is closed
   marker, to none in seven passes.
 - A0 sign-off: SIGNOFF PASS on the final database of run a0-route-8, with the project's own
   scripts passing beside the bad input that each must refuse: scan shift through all 16 chains,
-  clock skew at the SRAM clock pins and port registers, the SLVT share and the co-simulation of
+  clock skew at the SRAM clock pins (with the port registers' arrivals reported, not checked), the SLVT share and the co-simulation of
   the netlist against the RTL.
 - B0 sign-off: one ECO round (eco/b0_round_1.tcl, eco/b0_swap.tcl) of three Vt swaps, with no
   route, since every ASAP7 cell has the same outline and pin shapes in its three Vt flavors.
