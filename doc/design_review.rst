@@ -150,3 +150,38 @@ result yet.
      - The request payload flip-flops have no reset, are loaded one ``pclk`` cycle before req rises and are held
        until the handshake ends, so a ``presetn`` pulse either abandons the access or lets it run intact.
      - ``preset`` (``presetn`` at each phase of a register write, then read back)
+
+C0 derivative
+-------------
+
+Two rows for C0, found in its plan before its design work, with the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-C0-1
+     - The first C0 plan divided about 9,400 um2 of cells by the core less the macros (52%) and left out the rows
+       lost to the 2 um macro halos (about 3,000 um2). With them, a 62% outline of 28,050 um2 puts the cells at
+       about 62% of the rows, against 52% in A0.
+     - serious
+     - The density budget is taken over the rows left between the halos. The die goal is 28,500 um2, about 61% of
+       the rows at A0's cell area, and placement density and congestion are judged at global route before any
+       detailed route.
+     - Run c0-route-1 (runs/c0_route_1.rst): row density between the keep-outs 56.1% at placement (A0 48.6%),
+       placement met 1.111 ns by 58.4 ps at the slow corner, global route without overflow (M2 41.6%, M3 51.2%)
+       with its congestion map, and setup met by 21.3 ps on global-route parasitics, all before detailed route.
+   * - DR-C0-2
+     - Sized from a 62% utilization, the outline left 57 um2 under a 28,100 um2 goal, so 1% more synthesized
+       area at 1.111 ns would have failed the goal.
+     - medium
+     - The outline is fixed in sites and rows under the goal (flow/c0/outline.mk: 2,635 sites by 703 rows), and
+       utilization is a result.
+     - ``make c0-check-floorplan``, which holds C0's core in sites and rows, the die under 28,500 um2, pins,
+       keep-outs, channels and chains (run c0-route-1: die 28,461.4 um2, pass; it refuses the bad floorplan and
+       a 12.1 um channel); signoff's goal on die_area_um2 in the C0 sign-off run.

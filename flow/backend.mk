@@ -2,7 +2,8 @@
 BACKEND_THREADS := 12
 BACKEND := cd $(PROJECT) && $(STAGE_VALUES) SDC_DIR=$(SDC_DIR) STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
 
-.PHONY: cts global-route route router-markers eco eco-null finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed
+.PHONY: cts global-route route router-markers eco eco-null finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed \
+	hold-correlation hold-buffers row-density row-density-final congestion-map
 
 $(STAGE)/4_cts.odb: $(STAGE)/3_3_detail_place.odb flow/cts.tcl flow/corners.tcl $(SDC_DIR)/func.sdc \
 		constraints/flow_scan.sdc $(HOLD_INPUTS)
@@ -37,8 +38,10 @@ $(STAGE)/5_3_null.odb: $(ECO_INPUTS)
 $(STAGE)/5_3_eco.spef: $(STAGE)/5_3_eco.odb flow/extract.tcl
 	$(call stage,export EXTRACT=5_3_eco && $(BACKEND) -log $(STAGE)/5_3_extract.log flow/extract.tcl)
 
-$(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/5_3_eco.odb flow/finish.tcl
-	$(call stage,$(BACKEND) -log $(STAGE)/6_finish.log flow/finish.tcl)
+# fill starts from the repaired database, or from a configuration's own last round after it (FINISH_FROM)
+FINISH_FROM ?= 5_3_eco
+$(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/$(FINISH_FROM).odb flow/finish.tcl
+	$(call stage,export FINISH_FROM=$(FINISH_FROM) && $(BACKEND) -log $(STAGE)/6_finish.log flow/finish.tcl)
 
 $(STAGE)/6_final.gds: $(STAGE)/6_final.def flow/stream_gds.py
 	cd $(PROJECT) && $(PYTHON_EXE) flow/stream_gds.py knitting_smmu $(STAGE)/6_final.def $(STAGE)/6_final.gds \
@@ -76,6 +79,38 @@ $(STAGE)/3_3_detail_place.v: $(STAGE)/3_3_detail_place.odb flow/placed_netlist.t
 
 scan-shift-placed: $(STAGE)/3_3_detail_place.v
 	scripts/scan_shift $(STAGE)/3_3_detail_place.v $(STAGE)/scan_shift_placed
+
+# hold slack at every endpoint at the fast corner, on the tree stage's and the global route's estimates and on
+# the extraction of the routed database, and how much of it each estimate loses to extraction
+HOLD_SLACK = cd $(PROJECT) && SDC_DIR=$(SDC_DIR) DONT_USE='$(DONT_USE)' DATABASE=$(1) PARASITICS=$(2) OUT=$(3) \
+	openroad -no_init -exit -threads 4 -log $(3).log scripts/hold_slack.tcl > /dev/null
+hold-correlation: $(STAGE)/4_cts.odb $(STAGE)/5_1_grt.odb $(STAGE)/5_2_route.odb $(STAGE)/5_2_route.spef
+	mkdir -p $(STAGE)/hold_correlation
+	$(call HOLD_SLACK,$(STAGE)/4_cts.odb,placement,$(STAGE)/hold_correlation/tree.txt)
+	$(call HOLD_SLACK,$(STAGE)/5_1_grt.odb,global_route,$(STAGE)/hold_correlation/global_route.txt)
+	$(call HOLD_SLACK,$(STAGE)/5_2_route.odb,$(STAGE)/5_2_route.spef,$(STAGE)/hold_correlation/extracted.txt)
+	scripts/hold_correlation $(STAGE)/hold_correlation/global_route.txt $(STAGE)/hold_correlation/extracted.txt \
+		"global route" | tee $(STAGE)/hold_correlation/report.txt
+	scripts/hold_correlation $(STAGE)/hold_correlation/tree.txt $(STAGE)/hold_correlation/extracted.txt \
+		"tree" | tee -a $(STAGE)/hold_correlation/report.txt
+
+# hold buffers by class on the final database
+hold-buffers: $(STAGE)/6_final.odb
+	cd $(PROJECT) && DATABASE=$(STAGE)/6_final.odb openroad -no_init -exit scripts/hold_buffers.tcl | grep "^hold buffers"
+
+# standard-cell density over the rows between the keep-outs, on the placed and the final database
+row-density: $(STAGE)/3_3_detail_place.odb
+	cd $(PROJECT) && DATABASE=$(STAGE)/3_3_detail_place.odb openroad -no_init -exit scripts/row_density.tcl | grep "^row density"
+
+row-density-final: $(STAGE)/6_final.odb
+	cd $(PROJECT) && DATABASE=$(STAGE)/6_final.odb openroad -no_init -exit scripts/row_density.tcl | grep "^row density"
+
+# congestion map of the global route
+$(FLOW_BUILD)/congestion_$(VARIANT).png: $(STAGE)/5_1_grt.odb flow/congestion_map.py
+	cd $(PROJECT) && $(PYTHON_EXE) flow/congestion_map.py $(STAGE)/5_1_route.guide $(STAGE)/3_3_detail_place.def \
+		$(STAGE)/5_1_grt.log $@
+
+congestion-map: $(FLOW_BUILD)/congestion_$(VARIANT).png
 
 # hand-off views, one corner a session, since with both loaded the fast model gets slow delays
 views: $(STAGE)/6_final.odb $(STAGE)/6_final.v $(STAGE)/6_final.gds flow/views.tcl $(SDC_DIR)/func.sdc

@@ -1,4 +1,5 @@
-read_db $::env(STAGE_DIR)/5_3_eco.odb
+# the repaired database, or the one that a configuration names after its own last round (FINISH_FROM)
+read_db $::env(STAGE_DIR)/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_3_eco"}].odb
 set block [ord::get_db_block]
 
 # fill every row with plain fillers of each vt, whose implants must match their neighbours';

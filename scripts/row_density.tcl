@@ -1,5 +1,6 @@
 # standard-cell density over the rows left between the macro keep-outs: the area of every placed standard cell
-# (taps and end caps included, since they take rows too) over the row area outside the macros and their halos
+# (taps and end caps included, since they take rows too; filler cells left out) over the row area outside the
+# macros and their halos
 #   DATABASE  the database
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -51,7 +52,7 @@ foreach row [$block getRows] {
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} {
+  if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
     continue
   }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
