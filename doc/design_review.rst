@@ -184,4 +184,4 @@ Two rows for C0, found in its plan before its design work, with the runs that co
        utilization is a result.
      - ``make c0-check-floorplan``, which holds C0's core in sites and rows, the die under 28,500 um2, pins,
        keep-outs, channels and chains (run c0-route-1: die 28,461.4 um2, pass; it refuses the bad floorplan and
-       a 12.1 um channel); signoff's goal on die_area_um2 in the C0 sign-off run.
+       a 12.1 um channel); signoff's goal on die_area_um2, met at 28,461.4 um2 in run c0-route-1.

@@ -1,5 +1,5 @@
 a0-unchanged-1: A0 and B0 rebuilt with the stage scripts that take C0's values
-=============================================================================
+==============================================================================
 
 The C0 work made seven of A0's and B0's stage scripts read values from the environment, with A0's and B0's
 values as their defaults: flow/floorplan.tcl (the core in sites and rows), flow/global_place.tcl (the placement density),

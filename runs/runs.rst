@@ -249,3 +249,43 @@ are estimated from placement. Area is the standard-cell area without macros.
      - 0 router markers, final DEFs identical to run b0-round-1
      - 9,415 (signoff)
      - release_1.rst
+   * - release-1b
+     - 8c44435, clean clone of b32102f, make signoff as one call
+     - every stage to GDS for A0 and B0, own scripts, views, both signoff configurations: SIGNOFF PASS twice
+     - +0.039 (A0), +0.012 (B0) in signoff
+     - 0
+     - +0.006 fast in signoff, both
+     - 0
+     - 0 router markers, figures equal to release-1
+     - 9,415 (signoff)
+     - release_1b.rst
+   * - a0-hold-correlation
+     - 8c44435, A0 databases of the a0-route-8 flow
+     - hold slack per endpoint on the tree and global-route estimates against extraction (make hold-correlation)
+     - not timed
+     - not timed
+     - 0.41% of near-failing endpoints lose over 5 ps from the global-route estimate, 0.12% over 10 ps
+     - not run
+     - not run
+     - not measured
+     - a0_hold_correlation.rst
+   * - a0-unchanged-1
+     - 8c44435, A0 build folder of release 1.0, stage scripts of commits ecaf58e and ca877e4
+     - the A0 and B0 stages whose scripts changed, rerun: every database identical byte for byte
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - repair-stage reroute 22,145 to 0 in eight passes, as in a0-route-8; final DEFs equal release 1.0's
+     - not measured
+     - a0_unchanged_1.rst
+   * - c0-route-1
+     - 8c44435, C0 flow of commits ecaf58e and ca877e4 (build/c0)
+     - C0 from synthesis at 1.111 ns to GDS on a 28,461 um2 die, repair stage, one Vt swap, signoff: SIGNOFF OPEN, rtl under a tool row
+     - +0.058 at placement, +0.021 at global route, +0.007 in signoff (all at 1.111 ns)
+     - 0
+     - 2,173 hold buffers at the tree, 469 at global route, 74 in the repair stage (5 ps margin); +0.004 fast in signoff
+     - 0 (M2 41.6%, M3 51.2%)
+     - 0 router markers after detailed route (7 passes) and after the repair stage's reroute (7 passes)
+     - 9,323 (signoff)
+     - c0_route_1.rst

@@ -43,3 +43,25 @@ knitting_smmu_b0,setup_slack_ns,0.012213
 knitting_smmu_b0,synth_cells,61942
 knitting_smmu_b0,timed_endpoints,45558
 knitting_smmu_b0,wire_length_um,547166
+knitting_smmu_c0,bench_cycles,13738
+knitting_smmu_c0,bench_hit_latency_cycles,6
+knitting_smmu_c0,bench_hit_throughput_pct,100
+knitting_smmu_c0,bench_hit_window_end_ns,9303.5
+knitting_smmu_c0,bench_hit_window_start_ns,6529.1
+knitting_smmu_c0,bench_miss_throughput_pct,10.5
+knitting_smmu_c0,bench_preset_first_access_pclk_cycles,9
+knitting_smmu_c0,bench_waiting_head_hit_throughput_pct,100
+knitting_smmu_c0,bench_write_hit_throughput_pct,100
+knitting_smmu_c0,cell_area_um2,9323.49
+knitting_smmu_c0,core_area_um2,27008.1
+knitting_smmu_c0,die_area_um2,28461.4
+knitting_smmu_c0,excepted_endpoints,578
+knitting_smmu_c0,exceptions,17
+knitting_smmu_c0,hold_slack_ns,0.004161
+knitting_smmu_c0,max_delays_ns,1.111
+knitting_smmu_c0,period_ns,1.111
+knitting_smmu_c0,power_mw,80.8646
+knitting_smmu_c0,setup_slack_ns,0.006691
+knitting_smmu_c0,synth_cells,61942
+knitting_smmu_c0,timed_endpoints,45558
+knitting_smmu_c0,wire_length_um,530552

@@ -9,9 +9,12 @@ across reads and writes, misses are walked by six walk engines over a 64-bit rea
 and a fault either stalls its context until software resumes or terminates it, or is
 answered with SLVERR. Software programs it over APB4 on its own clock. The block is built
 in ASAP7 as one flat level, `knitting_smmu`, with 12 SRAM macros, for 865 MHz (A0) and
-900 MHz by timing ECO (B0).
+900 MHz by timing ECO (B0). C0 is a derivative for die cost: the same frozen RTL implemented
+afresh at 900 MHz on a die about 8% smaller.
 
 ![final B0 database, run b0-round-1](runs/b0_round_1_final.png)
+
+![final C0 database, run c0-route-1](runs/c0_route_1_final.png)
 
 A0 (865 MHz, 1.156 ns) has **SIGNOFF PASS**: run a0-route-8 (flow of commit a103482) built the frozen
 netlist to the final database and GDS, and `signoff run signoff/knitting_smmu.toml` on it gave
@@ -29,9 +32,30 @@ holds the figures that `--record` wrote for both configurations.
 
 **Release 1.0** is commit 46628ff: `make signoff` in a clean clone gave SIGNOFF PASS for
 `knitting_smmu` and `knitting_smmu_b0`, with every own script passing beside its bad input and
-the views of both final databases written (run release-1). The clone took two calls, since the
+the views of both final databases written (run release-1). That clone took two calls, since the
 first, at commit f7b0470, stopped at the B0 round after the checkout was moved on under it
-(runs/release_1.rst).
+(runs/release_1.rst). Run release-1b then ran `make signoff` in a clean clone of commit b32102f
+as one uninterrupted call (217 minutes, exit 0) with the same two SIGNOFF PASS lines and every
+figure repeated (runs/release_1b.rst).
+
+C0 (900 MHz, 1.111 ns, die at most 28,500 um2) is built by `make c0-...` in a build folder of its
+own, through A0's stage scripts with C0's values passed in (flow/c0.mk): B0's constraints,
+synthesis at 1.111 ns, a core fixed at 2,635 sites by 703 rows, a placement density of 0.70 and
+a hold margin of 5 ps set from A0's correlation of estimates with extraction (run
+a0-hold-correlation). C0 has **SIGNOFF OPEN**, not SIGNOFF PASS: `signoff run
+signoff/knitting_smmu_c0.toml` on the C0 final database passed 27 checks, among them slack at
+1.111 ns in func and shift at every corner (setup +6.7 ps at SS, hold +4.2 ps at FF),
+electrical, clocks, IR drop (2.13%), drc, lvs and the die goal (28,461.4 um2), and left rtl open
+under a tool row in `signoff/pending`: on a netlist whose logic is synthesized identical to
+A0's, the check leaves 1,934 registers unmatched and reports `drain_start` as differing, while
+equiv, gatesim and `make c0-rtl-cosim` (400,000 cycles, all outputs and `drain_start` equal to
+the RTL) pass (run c0-route-1).
+
+A0 and B0 are unchanged by the C0 work: the stage scripts that now read C0's values from the
+environment keep A0's and B0's values as defaults, and the A0 and B0 stages whose scripts changed were rerun in
+A0's build folder, each giving a database identical byte for byte to the one before (run
+a0-unchanged-1). Both final DEFs are those of release 1.0 (MD5 1e03aced... for A0 and 6c68a19e... for B0), and
+`make signoff` still builds and judges A0 and B0 only.
 
 RTL freeze
 ----------
@@ -50,29 +74,34 @@ Targets and results
 
 Each figure names the run that made it. The RTL of every figure below is that of commit
 8c44435. Figures that rest on the typical-only SRAM views are estimates. Run a0-route-8 is the A0
-final database, and run b0-round-1 the B0 round on it.
+final database, run b0-round-1 the B0 round on it, and run c0-route-1 the C0 database, built by
+the flow of commit ca877e4.
 
-| target | specification | A0 | B0 | run |
-|---|---|---|---|---|
-| hit throughput | at least 98 per 100 cycles | 100 | 100 | bench `workload` (signoff bench, goals) |
-| hit latency | at most 6 cycles | 6 | 6 | bench `workload` |
-| bench runs | all pass | 11 of 11 on the RTL; gatesim passes on the final netlist | gatesim 22 of 22 on the B0 final netlist | signoff bench and gatesim |
-| line and branch coverage | 90% | 99.3% lines (1,643 of 1,654), 99.0% branches (789 of 797) | same RTL | signoff coverage, commit c38a108 (runs/b0_round_1.rst) |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, control 20 of 20 | same RTL | signoff mutants, commit c38a108 (runs/b0_round_1.rst) |
-| cells | about 50,000 | 56,088 logic cells at NUM_WALKERS 6, about 12% over | same netlist | signoff size; sizing in runs/a0_sizing.rst |
-| aclk period | 1.156 ns (A0), 1.111 ns (B0) | met in func and shift at SS, TT and FF, +39.4 ps at SS | met in func and shift at SS, TT and FF, +12.2 ps at SS (signoff slack) | runs/a0_route_8.rst, runs/b0_round_1.rst |
-| hold | clean at both corners | worst +6.1 ps at FF | worst +6.1 ps at FF | signoff slack |
-| instances touched by ECO | at most 3% of A0's over all rounds | | 3 of 72,306 (0.004%), three Vt swaps in round 1 (scripts/eco_touched) | runs/b0_round_1.rst |
-| SLVT share | at most 28% (20% planned in A0) | 7.5% (5,001 of 66,607) | 7.5% (5,004 of 66,607) | scripts/slvt_share, runs a0-route-8 and b0-round-1 |
-| utilization at floorplan | 56% | 56.0% | unchanged | runs/a0_route_3.rst |
-| outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | unchanged (signoff frozen) | runs/a0_route_3.rst |
-| static IR drop | 3% per rail | 2.04% on the worse rail | 2.10% on the worse rail | signoff ir |
-| power | reported | 79.0 mW at the typical corner, workload at 1.156 ns | 81.3 mW at the typical corner, workload at 1.111 ns | signoff power, on the SRAMs' locked figures |
-| DRC, LVS, antennas | clean | no router marker after the repair stage's reroute; signoff drc passes on the deck's 68 sampled windows; lvs and routing find no open net; signoff has no antenna rules for the kit, and the flow's check_antennas finds none | the same routed nets as A0 (no route in the round); signoff drc, lvs and routing pass | runs/a0_route_8.rst, runs/b0_round_1.rst |
-| clock slew | 60 ps | met (signoff clocks), 22.3 ps worst at TT on the routed database | met (signoff clocks) | signoff clocks |
-| signal slew | 320 ps | met on the final database (signoff electrical); 8 pins up to 358.4 ps at SS before the repair stage | met (signoff electrical) | signoff electrical |
-| scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist | all 16 shift on the B0 netlist | scripts/scan_shift |
-| SRAM clock pins | balanced against their flip-flops (30 ps) | -14.8 to +21.3 ps on the extraction of the hand-off views | same tree and wires | scripts/clock_skew.tcl, run a0-route-8 |
+| target | specification | A0 | B0 | C0 | run |
+|---|---|---|---|---|---|
+| hit throughput | at least 98 per 100 cycles | 100 | 100 | 100 (same RTL and bench) | bench `workload` (signoff bench, goals) |
+| hit latency | at most 6 cycles | 6 | 6 | 6 | bench `workload` |
+| bench runs | all pass | 11 of 11 on the RTL; gatesim passes on the final netlist | gatesim 22 of 22 on the B0 final netlist | gatesim 22 of 22 on the C0 final netlist | signoff bench and gatesim |
+| line and branch coverage | 90% | 99.3% lines (1,643 of 1,654), 99.0% branches (789 of 797) | same RTL | same RTL | signoff coverage, commit c38a108 (runs/b0_round_1.rst) |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, control 20 of 20 | same RTL | same RTL | signoff mutants, commit c38a108 (runs/b0_round_1.rst) |
+| cells | about 50,000 | 56,088 logic cells at NUM_WALKERS 6, about 12% over | same netlist | the same netlist: synthesis at 1.111 ns gave A0's byte for byte | signoff size; sizing in runs/a0_sizing.rst; runs/c0_route_1.rst |
+| aclk period | 1.156 ns (A0), 1.111 ns (B0, C0) | met in func and shift at SS, TT and FF, +39.4 ps at SS | met in func and shift at SS, TT and FF, +12.2 ps at SS (signoff slack) | met in func and shift at SS, TT and FF, +6.7 ps at SS (signoff slack), on the `ptw_axi_arready` path into the walk master | runs/a0_route_8.rst, runs/b0_round_1.rst, runs/c0_route_1.rst |
+| hold | clean at both corners | worst +6.1 ps at FF | worst +6.1 ps at FF | worst +4.2 ps at FF | signoff slack |
+| hold buffers | reported | 3,616: scan shift 1,452, port registers 1,361, functional 803 (10 ps margin) | A0's | 2,716: scan shift 764, port registers 1,342, functional 610 (5 ps margin) | scripts/hold_buffers.tcl |
+| instances touched by ECO | at most 3% of A0's over all rounds (B0) | | 3 of 72,306 (0.004%), three Vt swaps in round 1 (scripts/eco_touched) | not an ECO: its own full implementation | runs/b0_round_1.rst |
+| SLVT share | at most 28% (20% planned in A0) | 7.5% (5,001 of 66,607) | 7.5% (5,004 of 66,607) | 7.7% (5,053 of 65,522) | scripts/slvt_share, runs a0-route-8, b0-round-1, c0-route-1 |
+| die area | at most 28,500 um2 (C0) | 30,968 um2 | 30,968 um2 | 28,461.4 um2 (146.610 x 194.130 um) | signoff goals, scripts/check_floorplan.tcl |
+| outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | unchanged (signoff frozen) | core 142.290 x 189.810 um (1.334), fixed at 2,635 sites by 703 rows | runs/a0_route_3.rst, runs/c0_route_1.rst |
+| utilization | 56% at the floorplan (A0); a result in C0 | 56.0% at the floorplan | unchanged | 61.1% at the floorplan, 66.6% of the core on the final database (cells without fillers, and macros) | runs/a0_route_3.rst, runs/c0_route_1.rst |
+| row density between the macro keep-outs | about 61% planned in C0 | 48.6% at placement | unchanged | 56.1% at placement, 59.8% on the final database (fillers left out; A0 52.3%) | scripts/row_density.tcl |
+| static IR drop | 3% per rail | 2.04% on the worse rail | 2.10% on the worse rail | 2.13% on the worse rail | signoff ir |
+| power | reported | 79.0 mW at the typical corner, workload at 1.156 ns | 81.3 mW at the typical corner, workload at 1.111 ns (bench rounds it to 1.112 ns) | 80.9 mW at the typical corner, workload at 1.111 ns (bench rounds it to 1.112 ns) | signoff power, on the SRAMs' locked figures |
+| DRC, LVS, antennas | clean | no router marker after the repair stage's reroute; signoff drc passes on the deck's 68 sampled windows; lvs and routing find no open net; signoff has no antenna rules for the kit, and the flow's check_antennas finds none | the same routed nets as A0 (no route in the round); signoff drc, lvs and routing pass | no router marker after detailed route and after the repair stage's reroute (seven passes each); signoff drc passes on the deck's 60 sampled windows; lvs and routing pass; check_antennas finds none | runs/a0_route_8.rst, runs/b0_round_1.rst, runs/c0_route_1.rst |
+| clock slew | 60 ps | met (signoff clocks), 22.3 ps worst at TT on the routed database | met (signoff clocks) | met (signoff clocks) | signoff clocks |
+| signal slew | 320 ps | met on the final database (signoff electrical); 8 pins up to 358.4 ps at SS before the repair stage | met (signoff electrical) | met (signoff electrical) after C0's one Vt swap; 327.5 ps at SS on the scan_out[11] port buffer before it | signoff electrical |
+| scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist | all 16 shift on the B0 netlist | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist | scripts/scan_shift |
+| SRAM clock pins | balanced against their flip-flops (30 ps) | -14.8 to +21.3 ps on the extraction of the hand-off views | same tree and wires | -14.8 to +27.6 ps on the extraction of the hand-off views | scripts/clock_skew.tcl |
+| aclk port-register arrivals | skew under 30 ps planned; signoff's clocks check holds each near the mean arrival | 266.1 to 308.7 ps at SS (42.6 ps, over the plan's 30) | same tree and wires | 266.7 to 328.6 ps at SS (61.9 ps, over the plan's 30) | scripts/clock_skew.tcl (reported, not checked), doc/integration.rst |
 
 What is closed
 --------------
@@ -102,21 +131,56 @@ What is closed
   `make rtl-cosim` still runs beside it (all 50 functional outputs and `drain_start` equal the
   RTL's in each of 400,000 cycles).
 - Coverage and mutants are in CI through signoff's function checks.
+- C0 flow: `make c0-...` runs A0's stage scripts in build/c0 with C0's values (flow/c0.mk,
+  flow/c0/*.mk); A0's stage inputs are unchanged by it (run a0-unchanged-1). C0's floorplan and
+  global route were judged before detailed route (run c0-route-1: placement met 1.111 ns by
+  58.4 ps, row density 56.1% between the keep-outs, no overflow, congestion map in
+  runs/c0_route_1_congestion.png), and detailed route and the repair stage's reroute each
+  converged to no marker in seven passes. Review findings DR-C0-1 and DR-C0-2 are covered by that
+  run and by the floorplan check, which now holds C0's core in sites and rows, its die goal and
+  14 um channels where macro pins face, beside a bad floorplan and a narrowed channel that it
+  refuses. C0's sign-off run passes every check but rtl (SIGNOFF OPEN, run c0-route-1),
+  with the own scripts passing on the C0 final database beside their bad inputs.
 
 What is open
 ------------
 
-No sign-off item is open in `signoff/pending`.
+One sign-off item is open in `signoff/pending`: `knitting_smmu_c0:rtl`, a tool row.
 
-- `make signoff` has not been run from a clean clone as one uninterrupted call: run release-1
-  took two calls in the same clone (at f7b0470, stopped at the B0 round, then at 46628ff,
-  which reused the A0 stages by content and passed).
-- Hold buffers: 3,616 in run a0-route-8 (3,238 after the tree, 375 at global route, 3 in the
-  repair stage). Their chains start at flip-flop outputs and at input ports, whose budgets start
-  at the mean clock arrival with no minimum delay; the clock-gate groups sit inside the spread
-  of the ungated flip-flops (run a0-route-6), so the tree was left as it is.
-- CI took 1,101 s (18 minutes) on a clean clone of commit a103482 on fifteen cores, and 27
-  minutes when confined to four (run ci-place). Global placement with its repair is most of it.
+- Release 1.1 is not yet marked: its release run, `make signoff-c0` as one uninterrupted call
+  from a clean clone, has not been made. C0 has SIGNOFF OPEN, with rtl under the tool row
+  `knitting_smmu_c0:rtl` in `signoff/pending` (make c0-rtl-cosim stands in, not a proof), so the
+  C0 goal of SIGNOFF PASS is not met.
+- C0's worst setup path, `ptw_axi_arready` into the walk master's skid register, meets 1.111 ns
+  by 6.7 ps at SS; that port's worst path was +40.3 ps on the global-route estimate. It is the
+  port path that was B0's worst, planned and followed from placement on, and the flow's repairs
+  kept no more margin on it than this.
+- C0's `scan_out[11]` slew was mended by one Vt swap after the repair stage, because the scan-out
+  gates' output nets are constant in functional mode and the flow's slew repairs do not time them;
+  the flow itself still leaves such nets unrepaired.
+- The bench's `aclk` half period is a whole number of picoseconds (`timescale 1ns/1ps`), so
+  `+period_ns=1.111` runs the bench at 1.112 ns, and signoff's power check reports the workload
+  at 1.112 ns. The B0 and C0 power figures are therefore about 0.1% low. The bench is locked.
+- The plan holds skew at the `aclk` port registers under 30 ps. Their arrivals spread over
+  42.6 ps at the slow corner in A0 and B0 (266.1 to 308.7 ps, run a0-route-8) and 61.9 ps (266.7 to 328.6 ps, run c0-route-1)
+  in C0. scripts/clock_skew.tcl reports these arrivals and does not check them; signoff's clocks
+  check, which holds each port register near the mean arrival, passes.
+- No bench run holds `apb_psel` high from one APB access into the next with no idle cycle: every
+  run drops it for at least one `pclk` cycle. What the bridge does then is read from the RTL
+  (doc/integration.rst), not covered by the locked bench.
+- The interface specification gives fixed `pclk` cycle counts for register accesses (6 for a
+  flip-flop register, 7 for a context-table word); the counts vary by a cycle with the phase of
+  the two clocks and with whether `apb_psel` stays high, and the bench checks only a bound of 16.
+- Hold buffers: 3,616 in A0 (run a0-route-8; scan shift 1,452, port registers 1,361, functional
+  803), whose chains start at flip-flop outputs and at input ports, whose budgets start at the
+  mean clock arrival with no minimum delay; the tree was left as it is. C0 sets a 5 ps margin
+  from A0's correlation and has 2,716 hold buffers (scan shift 764, port registers 1,342, functional 610; run c0-route-1).
+- CI took 706 s on the last landing, and 670 s on a clean clone of commit ca877e4 with an empty
+  HOME, with a sign-off run beside it (1,101 s, 18 minutes, on a clean clone of commit a103482,
+  and 27 minutes when confined to four cores, run ci-place). Global placement with its repair is
+  most of it. C0's own placement and early sign-off run are not in CI, since a second flow would
+  not fit in its time; they run in `make signoff-c0`, and CI checks only C0's configuration and
+  constraints (`make c0-config`).
 - The rtl check rests on random cycles for 1,510 of 33,880 compare points, behind registers
   that synthesis merged (doc/verification.rst).
 
@@ -131,10 +195,11 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosy
 `read_slang`, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`, and, for
 `make model` only, Debian's `rumur`.
 
-The test command is `bash .ci/run` (18 minutes on fifteen cores, 27 when confined to four, run ci-place). It
+The test command is `bash .ci/run` (11 to 18 minutes on fifteen cores, 27 when confined to four, run ci-place). It
 runs signoff's function checks (lock, design, bench, coverage, mutants) beside the flow to legal
 placement with the checks that it fails on, and meanwhile the four-state reset check in Icarus
-and the bad input that each own check must refuse. The early sign-off run on the placed
+and the bad input that each own check must refuse, and C0's configuration and constraints
+(`make c0-config`; C0's own placement is left to `make signoff-c0`). The early sign-off run on the placed
 database, the floorplan check and the SLVT-share check then run side by side. CI goes on to
 detailed placement, not only global placement, because the floorplan check's keep-outs, the
 early run's tap rule and the constrained check need legal rows. Global placement alone takes
@@ -158,13 +223,20 @@ more than half of the run.
 | `make b0-touched`, `make b0-touched-fails` | instances the B0 rounds touched against A0 (at most 3%), and a 4% resize refused |
 | `make signoff-b0` | signoff on the B0 database with signoff/knitting_smmu_b0.toml |
 | `make views`, `make views-b0`, `make handoff` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC of the A0 and B0 final databases |
-| `make signoff` | every result to GDS, the own scripts beside their bad inputs, then `signoff run` |
+| `make signoff` | every A0 and B0 result to GDS, the own scripts beside their bad inputs, then `signoff run` for A0 and B0 (not C0) |
 | `make clock-skew`, `make clock-skew-fails` | SRAM clock pins against their flip-flops, and the script refusing a mis-clocked SRAM |
 | `make scan-shift`, `make scan-shift-fails` | a pattern through all 16 chains of the final netlist, and a cut chain refused |
 | `make scan-shift-placed` | shift a pattern through all 16 chains of the placed netlist |
 | `make rtl-cosim`, `make rtl-cosim-fails` | drain_start and the outputs of the final netlist against the RTL, and a netlist with that flip-flop's input tied low refused |
 | `make xprop` | four-state simulation: no control output unknown after reset |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make c0-sdc`, `make c0-config` | C0's constraints (the B0 patch on copies of A0's), and its sign-off configuration read by signoff with the lock |
+| `make c0-place`, `make c0-global-route`, `make c0-gds`, `make c0-views` | the C0 stages in build/c0 through A0's stage scripts, with C0's values from flow/c0/*.mk |
+| `make c0-check-floorplan`, `make c0-check-floorplan-fails`, `make c0-check-floorplan-channel-fails` | the floorplan check with C0's core and die goal, and the bad floorplan and a narrowed channel refused |
+| `make c0-scan-shift`, `make c0-clock-skew`, `make c0-slvt-share-final`, `make c0-rtl-cosim` (each with its `-fails` case) | the own scripts on the C0 final database |
+| `make c0-hold-buffers`, `make c0-row-density`, `make c0-row-density-final`, `make c0-congestion-map` | hold buffers by class, row density between the keep-outs, and the global route's congestion map (the same targets without `c0-` serve A0) |
+| `make hold-correlation` | A0's hold slack at each endpoint on the tree and global-route estimates against extraction, by margin |
+| `make signoff-c0` | every C0 result to GDS and views, signoff's early run, the own scripts beside their bad inputs, then `signoff run signoff/knitting_smmu_c0.toml --record` |
 
 `build/` is not kept in the repository; every stage is rebuilt from committed files, and a
 stage is redone only when the content of its inputs changed.
