@@ -165,8 +165,9 @@ minutes, at a peak of 25.7 GB, with no antenna violation. Fill, netlist and GDS 
 Final database
 --------------
 
-- SLVT share: 5,053 of 65,522 cells as scripts/slvt_share counts them, 7.7% (``make c0-slvt-share-final``; A0
-  7.5%).
+- SLVT share: 5,054 of 65,522 cells as scripts/slvt_share counts them, 7.7% (``make c0-slvt-share-final``; A0
+  7.5%). This record first gave 5,053, counted before the one Vt swap of the last round; run release-1-1
+  counted 5,054 on the same final DEF.
 - Row density between the keep-outs, fillers left out: 59.8% (9,485 of 15,861 um2); A0's final database 52.3%
   (9,580 of 18,321 um2). Cells and macros over the core: 66.6%.
 - Hold buffers (scripts/hold_buffers.tcl, ``make c0-hold-buffers``): 2,716 in all, of them 764 on scan shift

@@ -289,3 +289,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - 0 router markers after detailed route (7 passes) and after the repair stage's reroute (7 passes)
      - 9,323 (signoff)
      - c0_route_1.rst
+   * - release-1-1
+     - 8c44435, clean clone of 7221e22, make signoff-c0 as one call
+     - C0 from synthesis to GDS and views, early run, own scripts beside their bad inputs, signoff: SIGNOFF OPEN, rtl under its tool row (also tried alone twice, once with another seed: same points)
+     - +0.007 in signoff (1.111 ns)
+     - 0
+     - +0.004 fast in signoff
+     - 0
+     - 0 router markers; final DEF equal to run c0-route-1's; runs/signoff.csv unchanged by --record
+     - 9,323 (signoff)
+     - release_1_1.rst

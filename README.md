@@ -51,6 +51,15 @@ A0's, the check leaves 1,934 registers unmatched and reports `drain_start` as di
 equiv, gatesim and `make c0-rtl-cosim` (400,000 cycles, all outputs and `drain_start` equal to
 the RTL) pass (run c0-route-1).
 
+**Release 1.1** is commit 7221e22: `make signoff-c0` in a clean clone of it, with `build/` and HOME
+empty, ran as one uninterrupted call (156 minutes, exit 0) and gave the final DEF of run c0-route-1 byte
+for byte and the same sign-off line, `SIGNOFF OPEN knitting_smmu_c0 (not signed off): 27 passed; open:
+rtl`, with every own script passing beside its bad input and runs/signoff.csv unchanged by `--record`
+(run release-1-1, runs/release_1_1.rst). C0 is released with rtl open under its tool row, not with
+SIGNOFF PASS. The rtl check, tried again alone on the same database (once as configured, once with
+`--seed 2`), gave the same unproved points each time. At that commit every A0 and B0 stage input equals
+that of run a0-unchanged-1, whose databases were those of release 1.0 byte for byte.
+
 A0 and B0 are unchanged by the C0 work: the stage scripts that now read C0's values from the
 environment keep A0's and B0's values as defaults, and the A0 and B0 stages whose scripts changed were rerun in
 A0's build folder, each giving a database identical byte for byte to the one before (run
@@ -75,7 +84,8 @@ Targets and results
 Each figure names the run that made it. The RTL of every figure below is that of commit
 8c44435. Figures that rest on the typical-only SRAM views are estimates. Run a0-route-8 is the A0
 final database, run b0-round-1 the B0 round on it, and run c0-route-1 the C0 database, built by
-the flow of commit ca877e4.
+the flow of commit ca877e4 and built again, equal byte for byte, from a clean clone of release 1.1
+(commit 7221e22) in run release-1-1.
 
 | target | specification | A0 | B0 | C0 | run |
 |---|---|---|---|---|---|
@@ -89,7 +99,7 @@ the flow of commit ca877e4.
 | hold | clean at both corners | worst +6.1 ps at FF | worst +6.1 ps at FF | worst +4.2 ps at FF | signoff slack |
 | hold buffers | reported | 3,616: scan shift 1,452, port registers 1,361, functional 803 (10 ps margin) | A0's | 2,716: scan shift 764, port registers 1,342, functional 610 (5 ps margin) | scripts/hold_buffers.tcl |
 | instances touched by ECO | at most 3% of A0's over all rounds (B0) | | 3 of 72,306 (0.004%), three Vt swaps in round 1 (scripts/eco_touched) | not an ECO: its own full implementation | runs/b0_round_1.rst |
-| SLVT share | at most 28% (20% planned in A0) | 7.5% (5,001 of 66,607) | 7.5% (5,004 of 66,607) | 7.7% (5,053 of 65,522) | scripts/slvt_share, runs a0-route-8, b0-round-1, c0-route-1 |
+| SLVT share | at most 28% (20% planned in A0) | 7.5% (5,001 of 66,607) | 7.5% (5,004 of 66,607) | 7.7% (5,054 of 65,522) | scripts/slvt_share, runs a0-route-8, b0-round-1, c0-route-1 |
 | die area | at most 28,500 um2 (C0) | 30,968 um2 | 30,968 um2 | 28,461.4 um2 (146.610 x 194.130 um) | signoff goals, scripts/check_floorplan.tcl |
 | outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | unchanged (signoff frozen) | core 142.290 x 189.810 um (1.334), fixed at 2,635 sites by 703 rows | runs/a0_route_3.rst, runs/c0_route_1.rst |
 | utilization | 56% at the floorplan (A0); a result in C0 | 56.0% at the floorplan | unchanged | 61.1% at the floorplan, 66.6% of the core on the final database (cells without fillers, and macros) | runs/a0_route_3.rst, runs/c0_route_1.rst |
@@ -147,14 +157,19 @@ What is open
 
 One sign-off item is open in `signoff/pending`: `knitting_smmu_c0:rtl`, a tool row.
 
-- Release 1.1 is not yet marked: its release run, `make signoff-c0` as one uninterrupted call
-  from a clean clone, has not been made. C0 has SIGNOFF OPEN, with rtl under the tool row
+- C0 has SIGNOFF OPEN in release 1.1 (run release-1-1), with rtl under the tool row
   `knitting_smmu_c0:rtl` in `signoff/pending` (make c0-rtl-cosim stands in, not a proof), so the
-  C0 goal of SIGNOFF PASS is not met.
+  C0 goal of SIGNOFF PASS is not met. The check leaves registers unpartnered whose names are the
+  same in the RTL and the netlist (`u_regs.state`, `u_master_port.read_total_q`), and then reports
+  `drain_start`, which is decoded from `u_regs.state`, as differing; on B0's netlist of the same
+  logic it partnered them and passed (runs/release_1_1.rst).
 - C0's worst setup path, `ptw_axi_arready` into the walk master's skid register, meets 1.111 ns
   by 6.7 ps at SS; that port's worst path was +40.3 ps on the global-route estimate. It is the
   port path that was B0's worst, planned and followed from placement on, and the flow's repairs
-  kept no more margin on it than this.
+  kept no more margin on it than this. signoff's report shows why: the skid register's clock arrives
+  50.7 ps before the clock pin that the port's budget counts from, and its load enable reaches 60
+  registers from one BUFx16f, whose far NAND2 takes 126.7 ps with its wire (run release-1-1). A
+  later clock leaf for the skid register or a split enable net are the next steps; neither was tried.
 - C0's `scan_out[11]` slew was mended by one Vt swap after the repair stage, because the scan-out
   gates' output nets are constant in functional mode and the flow's slew repairs do not time them;
   the flow itself still leaves such nets unrepaired.
@@ -175,7 +190,7 @@ One sign-off item is open in `signoff/pending`: `knitting_smmu_c0:rtl`, a tool r
   803), whose chains start at flip-flop outputs and at input ports, whose budgets start at the
   mean clock arrival with no minimum delay; the tree was left as it is. C0 sets a 5 ps margin
   from A0's correlation and has 2,716 hold buffers (scan shift 764, port registers 1,342, functional 610; run c0-route-1).
-- CI took 706 s on the last landing, and 670 s on a clean clone of commit ca877e4 with an empty
+- CI took 641 s on the landing of commit 7221e22, and 670 s on a clean clone of commit ca877e4 with an empty
   HOME, with a sign-off run beside it (1,101 s, 18 minutes, on a clean clone of commit a103482,
   and 27 minutes when confined to four cores, run ci-place). Global placement with its repair is
   most of it. C0's own placement and early sign-off run are not in CI, since a second flow would
