@@ -20,9 +20,11 @@ D0_MAKE := PINS_DEF=$(D0_PINS) PORT_SPREAD_PS=30 $(MAKE) --no-print-directory BU
 	HOLD_INPUTS=flow/d0/hold.mk SYNTH_INPUTS=flow/d0/synth.tcl \
 	"SYNTH_OVERRIDES=ABC_CLOCK_PERIOD_IN_PS=1052 SDC_FILE=$(CURDIR)/$(D0_SDC_DIR)/func.sdc SYNTH_SCRIPT=$(CURDIR)/flow/d0/synth.tcl" \
 	"PINS_TCL=flow/d0/pins.tcl $(D0_PINS)" \
-	"GLOBAL_PLACE_TCL=flow/d0/global_place.tcl flow/global_place.tcl flow/d0/port_paths.tcl flow/d0/slvt_cap.tcl" \
+	"GLOBAL_PLACE_TCL=flow/d0/global_place.tcl flow/global_place.tcl flow/d0/port_paths.tcl flow/d0/split_net.tcl \
+		flow/d0/slvt_cap.tcl" \
 	"CTS_TCL=flow/d0/cts.tcl flow/cts.tcl flow/d0/hold_setup_margin.tcl flow/d0/slvt_cap.tcl" \
-	"GLOBAL_ROUTE_TCL=flow/d0/global_route.tcl flow/global_route.tcl flow/d0/hold_setup_margin.tcl flow/d0/slvt_cap.tcl" \
+	"GLOBAL_ROUTE_TCL=flow/d0/global_route.tcl flow/global_route.tcl flow/d0/hold_setup_margin.tcl flow/d0/wide_nets.tcl \
+		flow/d0/split_net.tcl flow/d0/slvt_cap.tcl" \
 	"STAGE_VALUES=$(D0_STAGE_VALUES)" "FLOORPLAN_VALUES=$(D0_FLOORPLAN_VALUES)" \
 	"EARLY_OUT=--out $(BUILD)/signoff/knitting_smmu_d0_early"
 
@@ -61,14 +63,18 @@ d0-check-floorplan-pin-fails: d0-place
 		openroad -no_init -exit scripts/check_floorplan.tcl > $(D0_STAGE)/moved_pin_check.log 2>&1
 	grep "FAIL pin ptw_axi_arready is at" $(D0_STAGE)/moved_pin_check.log
 
-# every D0 result from a clean checkout to GDS and the views, signoff's early run on the placed database, the
-# project's own scripts on the final database beside the bad input that each must refuse, then every check of
-# signoff for knitting_smmu_d0
-signoff-d0: d0-signoff-early d0-views d0-scan-shift d0-scan-shift-fails d0-clock-skew d0-clock-skew-fails \
-		d0-clock-skew-port-fails d0-slvt-share-final slvt-share-fails d0-rtl-cosim d0-rtl-cosim-fails xprop xprop-fails \
-		d0-check-floorplan d0-check-floorplan-fails d0-check-floorplan-channel-fails d0-check-floorplan-pin-fails \
-		check-constrained-fails
+# every D0 result from a clean checkout to GDS and the views and signoff's early run on the placed database;
+# then the project's own scripts on the final database beside the bad input that each must refuse, and every
+# check of signoff for knitting_smmu_d0. An own script that fails does not stop signoff's run: make goes on
+# past it (-k), names it in an error line, and the target fails at the end.
+D0_OWN_CHECKS := d0-scan-shift d0-scan-shift-fails d0-clock-skew d0-clock-skew-fails d0-clock-skew-port-fails \
+	d0-slvt-share-final slvt-share-fails d0-rtl-cosim d0-rtl-cosim-fails xprop xprop-fails d0-check-floorplan \
+	d0-check-floorplan-fails d0-check-floorplan-channel-fails d0-check-floorplan-pin-fails check-constrained-fails
+signoff-d0: d0-signoff-early d0-views
+	rm -f $(D0_BUILD)/own_scripts.failed
+	$(MAKE) --no-print-directory -k $(D0_OWN_CHECKS) || touch $(D0_BUILD)/own_scripts.failed
 	signoff run $(D0_CONFIG) -j 4 --record --out $(BUILD)/signoff/knitting_smmu_d0
+	@! test -e $(D0_BUILD)/own_scripts.failed || { echo "signoff-d0: an own script failed, named above"; exit 1; }
 
 # the tree database with one port register clocked four buffers late must fail the port-register limit
 d0-clock-skew-port-fails: d0-cts

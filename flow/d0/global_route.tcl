@@ -1,4 +1,5 @@
 source flow/d0/hold_setup_margin.tcl
+source flow/d0/wide_nets.tcl
 source flow/global_route.tcl
 
 # the scan-out gates drive long wires to the south edge, and in functional mode the held scan enable makes their
