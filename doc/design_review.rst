@@ -212,8 +212,10 @@ Three rows for D0, found in its plan before its design work, with the runs that 
        sign-off in hand.
      - flow/d0/port_paths.tcl. Runs d0-trial-2 and d0-trial-3: 320 ps from the port to the D pin at the slow
        corner on global-route parasitics, +28.8 ps of slack, of which the derates on the two clock paths take
-       32 ps with equal arrivals before derating; a hold buffer of 35.7 ps sat on the port's own net. Sign-off
-       slack at SS: not yet measured, D0 is not routed.
+       32 ps with equal arrivals before derating; a hold buffer of 35.7 ps sat on the port's own net. Run
+       release-1-2 (signoff, full run): setup met at every corner, +20.8 ps at SS on ``m_axi_wready`` into the
+       master port's write buffer; the ``ptw_axi_arready`` path's own sign-off slack was not read out of the
+       report separately.
    * - DR-D0-2
      - Synthesis at the shorter period was one of the plan's means for register-to-register paths, but the
        flow's synthesis gave A0's netlist at 1.111 ns, and those paths were known only to meet 1.111 ns by
@@ -225,6 +227,7 @@ Three rows for D0, found in its plan before its design work, with the runs that 
      - Runs d0-trial-1 to d0-trial-3: every path between registers met 1.052 ns by at least 30.4 ps at the slow
        corner on global-route parasitics after repair, with 9.7 to 12.7% SLVT; synthesis at 1.052 ns left the
        cell area within 0.1% of A0's. The ports did not all meet the 30 ps (runs d0-trial-2, d0-trial-3).
+       Run release-1-2: +30.6 ps at global route, +20.8 ps at SS at sign-off, all paths.
    * - DR-D0-3
      - After three missed attempts the plan signed D0 off at the shortest period that closes, which relaxes the
        locked period. A period such as 1.057 ns also has a half period of 528.5 ps, so the bench would run at
@@ -234,4 +237,5 @@ Three rows for D0, found in its plan before its design work, with the runs that 
        path, D0 is released as not signed off, and the shortest closing period is reported as a measured
        figure only.
      - signoff/knitting_smmu_d0.limits.toml (1.052 ns, locked); the D0 constraints are A0's patched to 1.052 ns
-       and nothing in the flow reads another period.
+       and nothing in the flow reads another period. Run release-1-2 met 1.052 ns in signoff's slack check at
+       every corner, so no period miss is listed; D0 is released as not signed off for rtl and frozen.

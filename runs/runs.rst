@@ -349,3 +349,23 @@ are estimated from placement. Area is the standard-cell area without macros.
      - 0 router markers after detailed route and after the repair stage's reroute (7 passes each)
      - 9,567 (rows, final)
      - d0_route_1.rst
+   * - d0-trial-5
+     - 8c44435, D0 flow of commit dfef97d rebuilt, then a fanout limit of 64 in the global-route stage's repair
+     - D0 to global route, not routed
+     - +0.030 at global route after repair as run d0-route-1; +0.023 with the fanout limit (m_axi_rvalid)
+     - 0 after repair
+     - not judged
+     - 0
+     - not run
+     - not measured
+     - d0_trial_5.rst
+   * - release-1-2
+     - 8c44435, D0 flow of commit b4e703e (nets of more than 64 loads split at global route), from a clean clone
+     - D0 to GDS and a full signoff run: SIGNOFF FAIL (rtl and frozen, both listed afterwards as tool rows); every other check passed
+     - +0.031 at global route after repair, +0.031 extracted before the repair stage, +0.021 at signoff
+     - 0 after repair
+     - +0.001 fast at global route and extracted before repair, 62 hold buffers in the repair stage; +0.004 fast at signoff
+     - 0 (M2 39.6%, M3 48.7%)
+     - 0 router markers after detailed route and after the repair stage's reroute (7 passes each); signoff drc, lvs and routing pass
+     - 9,422 (signoff cell_area_um2)
+     - release_1_2.rst

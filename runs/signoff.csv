@@ -65,3 +65,25 @@ knitting_smmu_c0,setup_slack_ns,0.006691
 knitting_smmu_c0,synth_cells,61942
 knitting_smmu_c0,timed_endpoints,45558
 knitting_smmu_c0,wire_length_um,530552
+knitting_smmu_d0,bench_cycles,13738
+knitting_smmu_d0,bench_hit_latency_cycles,6
+knitting_smmu_d0,bench_hit_throughput_pct,100
+knitting_smmu_d0,bench_hit_window_end_ns,9303.5
+knitting_smmu_d0,bench_hit_window_start_ns,6529.1
+knitting_smmu_d0,bench_miss_throughput_pct,10.5
+knitting_smmu_d0,bench_preset_first_access_pclk_cycles,9
+knitting_smmu_d0,bench_waiting_head_hit_throughput_pct,100
+knitting_smmu_d0,bench_write_hit_throughput_pct,100
+knitting_smmu_d0,cell_area_um2,9422.34
+knitting_smmu_d0,core_area_um2,29451.1
+knitting_smmu_d0,die_area_um2,30967.9
+knitting_smmu_d0,excepted_endpoints,578
+knitting_smmu_d0,exceptions,17
+knitting_smmu_d0,hold_slack_ns,0.003539
+knitting_smmu_d0,max_delays_ns,1.052
+knitting_smmu_d0,period_ns,1.052
+knitting_smmu_d0,power_mw,84.6894
+knitting_smmu_d0,setup_slack_ns,0.020846
+knitting_smmu_d0,synth_cells,61846
+knitting_smmu_d0,timed_endpoints,45558
+knitting_smmu_d0,wire_length_um,559212

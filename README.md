@@ -10,8 +10,8 @@ and a fault either stalls its context until software resumes or terminates it, o
 answered with SLVERR. Software programs it over APB4 on its own clock. The block is built
 in ASAP7 as one flat level, `knitting_smmu`, with 12 SRAM macros, for 865 MHz (A0) and
 900 MHz by timing ECO (B0). C0 is a derivative for die cost: the same frozen RTL implemented
-afresh at 900 MHz on a die about 8% smaller. D0 is a faster speed grade in progress: the same RTL at 950 MHz on
-A0's die and pins.
+afresh at 900 MHz on a die about 8% smaller. D0 is a faster speed grade: the same RTL at 950 MHz on
+A0's die and pins, released as 1.2 with two checks under tool rows, not signed off.
 
 ![final B0 database, run b0-round-1](runs/b0_round_1_final.png)
 
@@ -74,23 +74,31 @@ ns with every flip-flop named by its register bit, A0's core in sites and rows, 
 pin-only DEF written from A0's final database (flow/d0/a0_pins.def, by scripts/pins_def), the wide enables
 behind four ready inputs split over drivers placed with their registers and their decoding placed at the pins
 (flow/d0/port_paths.tcl), a tree built at a tighter unbalance, the scan-out nets repaired at global route with
-the scan enable free, hold repair that keeps the 30 ps of setup margin, and an SLVT cap of 20%. **D0 is not
-signed off.** Four runs judged at global route (runs d0-trial-1 to d0-trial-4) each left one port path under the
-30 ps that D0 asks before detailed route; the fifth, run d0-route-1, met 1.052 ns by 30.3 ps at the slow corner
-on global-route parasitics with no overflow. Its detailed route converged to no marker in seven passes, and on
-the extracted parasitics of the routed database setup met by 29.2 ps at the slow corner and hold missed by 2.4 ps
-at the fast before the repair stage; the repair stage's reroute converged to no marker too, and fill and GDS
-followed. A partial signoff run on the final database (slack, electrical and clocks only, so no
-sign-off) passed slack at 1.052 ns in func and shift at every corner, setup +19.6 ps at SS and hold +3.8 ps
-at FF, and clocks, and failed electrical on 11 pins of one 96-load net at the fast corner (up to 326.7 ps
-against 320 ps; runs/d0_route_1.rst). The port
-registers' `aclk` arrivals spread over 41.4 ps at the slow corner against 30 ps. `make signoff-d0` builds every
-D0 result and runs `signoff run signoff/knitting_smmu_d0.toml`; it has not been run.
+the scan enable free, hold repair that keeps the 30 ps of setup margin, an SLVT cap of 20%, and every net of
+more than 64 loads split over copies of its driver at the start of global route (flow/d0/wide_nets.tcl).
+**D0 is not signed off.** **Release 1.2** is commit b4e703e: `make signoff-d0` from a clean clone of it (run
+release-1-2, 191 minutes, runs/release_1_2.rst) built D0 to GDS and ran every signoff check, and the verdict
+was SIGNOFF FAIL on two checks, rtl and frozen, with the other 26 passed: slack at 1.052 ns in func and shift
+at every corner (setup +20.8 ps at SS on `m_axi_wready` into the master port's write buffer, hold +3.5 ps at
+FF), electrical, clocks, routing, drc, lvs, ir (2.21%), power (84.7 mW), equiv, gatesim and the bench. frozen
+stops on its start, the pin-only DEF of A0's pins (`start.v holds no cell`), and rtl gives C0's result
+(1,935 registers, 14 macro inputs); both are now tool rows in `signoff/pending`, written after the run, so the
+release run's own verdict stays FAIL, and with the rows a run can end SIGNOFF OPEN at best. The own
+floorplan check with A0's pin-only DEF stands in for frozen, and `make d0-rtl-cosim` (400,000 cycles on the
+final netlist, not a proof) for rtl. Among the own scripts, the port registers' `aclk` arrivals spread over
+58.0 ps at the slow corner on the final database's extraction (271.3 to 329.4 ps) against D0's 30 ps, a miss;
+`make signoff-d0` runs signoff past it and then fails on it. Runs d0-trial-1 to d0-trial-5 and d0-route-1 led
+there (runs/).
 
 A0, B0 and C0 are unchanged by the D0 work: flow/flow.mk and flow/backend.mk take a stage's script from a
 variable whose default is A0's, and with the D0 flow in place every A0 and B0 stage input (19 digests, A0's
 build folder of release 1.1) and every C0 stage input (17, C0's build folder) equals that of release 1.1 by
-`scripts/inputs_digest check`. `make signoff` and `make signoff-c0` expand to no D0 target.
+`scripts/inputs_digest check` (checked in the session of commit dfef97d). At release 1.2 (commit b4e703e) those
+build folders were no longer on the machine, so the same was shown another way: in worktrees of commits 7221e22
+(release 1.1) and b4e703e, `make -n -B` of A0's and B0's stages (gds, b0-gds, views, views-b0), of C0's stage
+sub-make (gds, views), of `make signoff` and of `make signoff-c0` print the same commands, and the 48 committed
+files that those stages name as inputs are equal between the two commits (git diff empty). Neither expansion
+names a D0 target.
 
 RTL freeze
 ----------
@@ -111,33 +119,34 @@ Each figure names the run that made it. The RTL of every figure below is that of
 8c44435. Figures that rest on the typical-only SRAM views are estimates. Run a0-route-8 is the A0
 final database, run b0-round-1 the B0 round on it, and run c0-route-1 the C0 database, built by
 the flow of commit ca877e4 and built again, equal byte for byte, from a clean clone of release 1.1
-(commit 7221e22) in run release-1-1.
+(commit 7221e22) in run release-1-1. Run release-1-2 is the D0 database, built by the flow of commit b4e703e
+from a clean clone (release 1.2).
 
 | target | specification | A0 | B0 | C0 | D0 | run |
 |---|---|---|---|---|---|---|
-| hit throughput | at least 98 per 100 cycles | 100 | 100 | 100 (same RTL and bench) | same RTL; the bench at 1.052 ns runs in D0's sign-off run, not yet made | bench `workload` (signoff bench, goals) |
+| hit throughput | at least 98 per 100 cycles | 100 | 100 | 100 (same RTL and bench) | 100 at 1.052 ns (signoff bench, run release-1-2) | bench `workload` (signoff bench, goals) |
 | hit latency | at most 6 cycles | 6 | 6 | 6 | same RTL | bench `workload` |
-| bench runs | all pass | 11 of 11 on the RTL; gatesim passes on the final netlist | gatesim 22 of 22 on the B0 final netlist | gatesim 22 of 22 on the C0 final netlist | no D0 sign-off run yet | signoff bench and gatesim |
+| bench runs | all pass | 11 of 11 on the RTL; gatesim passes on the final netlist | gatesim 22 of 22 on the B0 final netlist | gatesim 22 of 22 on the C0 final netlist | gatesim 22 of 22 on the D0 final netlist (run release-1-2) | signoff bench and gatesim |
 | line and branch coverage | 90% | 99.3% lines (1,643 of 1,654), 99.0% branches (789 of 797) | same RTL | same RTL | same RTL | signoff coverage, commit c38a108 (runs/b0_round_1.rst) |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, control 20 of 20 | same RTL | same RTL | same RTL | signoff mutants, commit c38a108 (runs/b0_round_1.rst) |
 | cells | about 50,000 | 56,088 logic cells at NUM_WALKERS 6, about 12% over | same netlist | the same netlist: synthesis at 1.111 ns gave A0's byte for byte | synthesis at 1.052 ns with flip-flops named by register bit: 16,284.9 um2 of cells against 16,294.8, the same 10,553 flip-flop names (run d0-trial-1) | signoff size; sizing in runs/a0_sizing.rst; runs/c0_route_1.rst |
-| aclk period | 1.156 ns (A0), 1.111 ns (B0, C0), 1.052 ns (D0) | met in func and shift at SS, TT and FF, +39.4 ps at SS | met in func and shift at SS, TT and FF, +12.2 ps at SS (signoff slack) | met in func and shift at SS, TT and FF, +6.7 ps at SS (signoff slack), on the `ptw_axi_arready` path into the walk master | 1.052 ns: met in func and shift at every corner in a partial signoff run, +19.6 ps at SS (run d0-route-1); +30.3 ps at global route; not signed off | runs/a0_route_8.rst, runs/b0_round_1.rst, runs/c0_route_1.rst |
-| hold | clean at both corners | worst +6.1 ps at FF | worst +6.1 ps at FF | worst +4.2 ps at FF | +3.8 ps at FF (partial signoff run, run d0-route-1) | signoff slack |
-| hold buffers | reported | 3,616: scan shift 1,452, port registers 1,361, functional 803 (10 ps margin) | A0's | 2,716: scan shift 764, port registers 1,342, functional 610 (5 ps margin) | 2,568: scan shift 779, port registers 1,239, functional 550 (5 ps margin; run d0-route-1) | scripts/hold_buffers.tcl |
+| aclk period | 1.156 ns (A0), 1.111 ns (B0, C0), 1.052 ns (D0) | met in func and shift at SS, TT and FF, +39.4 ps at SS | met in func and shift at SS, TT and FF, +12.2 ps at SS (signoff slack) | met in func and shift at SS, TT and FF, +6.7 ps at SS (signoff slack), on the `ptw_axi_arready` path into the walk master | 1.052 ns: met in func and shift at SS, TT and FF, +20.8 ps at SS (signoff slack, run release-1-2), on `m_axi_wready` into `u_master_port.w_main_q[105]`; +30.6 ps at global route; not signed off (rtl, frozen) | runs/a0_route_8.rst, runs/b0_round_1.rst, runs/c0_route_1.rst |
+| hold | clean at both corners | worst +6.1 ps at FF | worst +6.1 ps at FF | worst +4.2 ps at FF | +3.5 ps at FF (run release-1-2) | signoff slack |
+| hold buffers | reported | 3,616: scan shift 1,452, port registers 1,361, functional 803 (10 ps margin) | A0's | 2,716: scan shift 764, port registers 1,342, functional 610 (5 ps margin) | 2,615: scan shift 799, port registers 1,235, functional 581 (5 ps margin; run release-1-2) | scripts/hold_buffers.tcl |
 | instances touched by ECO | at most 3% of A0's over all rounds (B0) | | 3 of 72,306 (0.004%), three Vt swaps in round 1 (scripts/eco_touched) | not an ECO: its own full implementation | not an ECO: its own full implementation | runs/b0_round_1.rst |
-| SLVT share | at most 28% (20% planned in A0) | 7.5% (5,001 of 66,607) | 7.5% (5,004 of 66,607) | 7.7% (5,054 of 65,522) | 12.7% (8,366 of 66,083) on the final database (run d0-route-1); the flow caps it at 20% | scripts/slvt_share, runs a0-route-8, b0-round-1, c0-route-1 |
+| SLVT share | at most 28% (20% planned in A0) | 7.5% (5,001 of 66,607) | 7.5% (5,004 of 66,607) | 7.7% (5,054 of 65,522) | 12.6% (8,373 of 66,223) on the final database (run release-1-2); the flow caps it at 20% | scripts/slvt_share, runs a0-route-8, b0-round-1, c0-route-1 |
 | die area | at most 28,500 um2 (C0), 30,968 um2 (D0) | 30,968 um2 | 30,968 um2 | 28,461.4 um2 (146.610 x 194.130 um) | 30,968 um2, A0's (goal 30,968) | signoff goals, scripts/check_floorplan.tcl |
 | outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | unchanged (signoff frozen) | core 142.290 x 189.810 um (1.334), fixed at 2,635 sites by 703 rows | A0's die, core and every pin, placed from a pin-only DEF written from A0's final DEF; the floorplan check holds them and refuses a moved pin | runs/a0_route_3.rst, runs/c0_route_1.rst |
 | utilization | 56% at the floorplan (A0); a result in C0 | 56.0% at the floorplan | unchanged | 61.1% at the floorplan, 66.6% of the core on the final database (cells without fillers, and macros) | 59% at placement (the placer's design area) | runs/a0_route_3.rst, runs/c0_route_1.rst |
-| row density between the macro keep-outs | about 61% planned in C0 | 48.6% at placement | unchanged | 56.1% at placement, 59.8% on the final database (fillers left out; A0 52.3%) | 49.0% at placement, 52.2% on the final database (run d0-route-1) | scripts/row_density.tcl |
-| static IR drop | 3% per rail | 2.04% on the worse rail | 2.10% on the worse rail | 2.13% on the worse rail | not run | signoff ir |
-| power | reported | 79.0 mW at the typical corner, workload at 1.156 ns | 81.3 mW at the typical corner, workload at 1.111 ns (bench rounds it to 1.112 ns) | 80.9 mW at the typical corner, workload at 1.111 ns (bench rounds it to 1.112 ns) | not run | signoff power, on the SRAMs' locked figures |
-| DRC, LVS, antennas | clean | no router marker after the repair stage's reroute; signoff drc passes on the deck's 68 sampled windows; lvs and routing find no open net; signoff has no antenna rules for the kit, and the flow's check_antennas finds none | the same routed nets as A0 (no route in the round); signoff drc, lvs and routing pass | no router marker after detailed route and after the repair stage's reroute (seven passes each); signoff drc passes on the deck's 60 sampled windows; lvs and routing pass; check_antennas finds none | no router marker after detailed route and after the repair stage's reroute (7 passes each); signoff drc, lvs and routing not yet run | runs/a0_route_8.rst, runs/b0_round_1.rst, runs/c0_route_1.rst |
-| clock slew | 60 ps | met (signoff clocks), 22.3 ps worst at TT on the routed database | met (signoff clocks) | met (signoff clocks) | met (signoff clocks, partial run of run d0-route-1) | signoff clocks |
-| signal slew | 320 ps | met on the final database (signoff electrical); 8 pins up to 358.4 ps at SS before the repair stage | met (signoff electrical) | met (signoff electrical) after C0's one Vt swap; 327.5 ps at SS on the scan_out[11] port buffer before it | 11 pins of one 96-load net over the limit at FF (up to 326.7 ps, partial signoff run); the scan-out nets are repaired at global route with the scan enable free (2 to 4 buffers) | signoff electrical |
-| scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist | all 16 shift on the B0 netlist | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist | 16 chains at placement (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); shift not yet run | scripts/scan_shift |
-| SRAM clock pins | balanced against their flip-flops (30 ps) | -14.8 to +21.3 ps on the extraction of the hand-off views | same tree and wires | -14.8 to +27.6 ps on the extraction of the hand-off views | -13.9 to +14.9 ps at SS after the tree (run d0-route-1) | scripts/clock_skew.tcl |
-| aclk port-register arrivals | skew under 30 ps planned, checked for D0; signoff's clocks check holds each near the mean arrival | 266.1 to 308.7 ps at SS (42.6 ps, over the plan's 30) | same tree and wires | 266.7 to 328.6 ps at SS (61.9 ps, over the plan's 30) | 303.5 to 345.0 ps at SS after the tree (41.4 ps, over the 30 ps target, which `make d0-clock-skew` checks; run d0-route-1) | scripts/clock_skew.tcl (reported, not checked), doc/integration.rst |
+| row density between the macro keep-outs | about 61% planned in C0 | 48.6% at placement | unchanged | 56.1% at placement, 59.8% on the final database (fillers left out; A0 52.3%) | 49.0% at placement, 52.3% on the final database (run release-1-2) | scripts/row_density.tcl |
+| static IR drop | 3% per rail | 2.04% on the worse rail | 2.10% on the worse rail | 2.13% on the worse rail | 2.21% on the worse rail (run release-1-2) | signoff ir |
+| power | reported | 79.0 mW at the typical corner, workload at 1.156 ns | 81.3 mW at the typical corner, workload at 1.111 ns (bench rounds it to 1.112 ns) | 80.9 mW at the typical corner, workload at 1.111 ns (bench rounds it to 1.112 ns) | 84.7 mW at the typical corner, workload at 1.052 ns (run release-1-2) | signoff power, on the SRAMs' locked figures |
+| DRC, LVS, antennas | clean | no router marker after the repair stage's reroute; signoff drc passes on the deck's 68 sampled windows; lvs and routing find no open net; signoff has no antenna rules for the kit, and the flow's check_antennas finds none | the same routed nets as A0 (no route in the round); signoff drc, lvs and routing pass | no router marker after detailed route and after the repair stage's reroute (seven passes each); signoff drc passes on the deck's 60 sampled windows; lvs and routing pass; check_antennas finds none | no router marker after detailed route and after the repair stage's reroute (7 passes each); signoff drc passes on the deck's 68 sampled windows; lvs and routing pass (run release-1-2) | runs/a0_route_8.rst, runs/b0_round_1.rst, runs/c0_route_1.rst |
+| clock slew | 60 ps | met (signoff clocks), 22.3 ps worst at TT on the routed database | met (signoff clocks) | met (signoff clocks) | met (signoff clocks), 24.5 ps (run release-1-2) | signoff clocks |
+| signal slew | 320 ps | met on the final database (signoff electrical); 8 pins up to 358.4 ps at SS before the repair stage | met (signoff electrical) | met (signoff electrical) after C0's one Vt swap; 327.5 ps at SS on the scan_out[11] port buffer before it | met (signoff electrical, run release-1-2) once nets of more than 64 loads are split at global route; run d0-route-1 had 11 pins of one 96-load net over the limit at FF (up to 326.7 ps) | signoff electrical |
+| scan | 16 chains | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist | all 16 shift on the B0 netlist | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist | 16 chains (15 of 696 or 697 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist (run release-1-2) | scripts/scan_shift |
+| SRAM clock pins | balanced against their flip-flops (30 ps) | -14.8 to +21.3 ps on the extraction of the hand-off views | same tree and wires | -14.8 to +27.6 ps on the extraction of the hand-off views | -10.9 to +20.7 ps at SS on the extraction of the hand-off views (run release-1-2) | scripts/clock_skew.tcl |
+| aclk port-register arrivals | skew under 30 ps planned, checked for D0; signoff's clocks check holds each near the mean arrival | 266.1 to 308.7 ps at SS (42.6 ps, over the plan's 30) | same tree and wires | 266.7 to 328.6 ps at SS (61.9 ps, over the plan's 30) | 271.3 to 329.4 ps at SS on the extraction of the hand-off views (58.0 ps, over the 30 ps target: `make d0-clock-skew` fails, a listed miss; run release-1-2); signoff clocks passes | scripts/clock_skew.tcl (reported, not checked), doc/integration.rst |
 
 What is closed
 --------------
@@ -182,31 +191,42 @@ What is closed
   tree and global-route scripts (flow/d0.mk, flow/d0/); A0's, B0's and C0's stage inputs are unchanged by it.
   D0's pins and die equal A0's by the floorplan check with A0's pin-only DEF as reference, which refuses the
   placed database with `ptw_axi_arready` moved three tracks (`make d0-check-floorplan-pin-fails`). D0's
-  configuration also gives signoff's `[frozen]` table pins, pin order and outline against that DEF, which
-  waits for D0's sign-off run. CI runs `make d0-config`.
+  configuration also gives signoff's `[frozen]` table pins, pin order and outline against that DEF. CI runs
+  `make d0-config`.
+- D0 at 1.052 ns, release 1.2 (run release-1-2, commit b4e703e, `make signoff-d0` from a clean clone): 26
+  signoff checks passed, among them slack in func and shift at every corner (+20.8 ps setup at SS, +3.5 ps
+  hold at FF), electrical, clocks, drc, lvs, routing, ir, power, equiv, gatesim and bench. The one electrical
+  miss of run d0-route-1 (a 96-load net at the fast corner) is closed by splitting nets of more than 64 loads
+  at global route (run d0-trial-5 shows why a fanout limit in repair_design was not used). Scan shift through
+  16 chains, SRAM clock pins within 30 ps, SLVT 12.6% and the co-simulation pass on D0's final netlist beside
+  their bad inputs. Review findings DR-D0-1 to DR-D0-3 are covered by runs d0-trial-1 to d0-trial-4,
+  d0-route-1 and release-1-2 (doc/design_review.rst).
 
 What is open
 ------------
 
-One sign-off item is open in `signoff/pending`: `knitting_smmu_c0:rtl`, a tool row.
+Three sign-off items are open in `signoff/pending`, all tool rows: `knitting_smmu_c0:rtl`,
+`knitting_smmu_d0:rtl` and `knitting_smmu_d0:frozen`.
 
-- D0 has no sign-off run. In four runs judged at global route (d0-trial-1 to d0-trial-4) one port path stayed
-  under the 30 ps asked before detailed route each time, a different one as the means changed: `s_axi_rready`
-  (+16.3 ps), `m_axi_arready` (+6.0 ps), `s_axi_rready` again (+11.8 ps) and `m_axi_arready` (+14.5 ps), each
-  limited by the derates on its two clock paths (32 ps with equal arrivals), a hold buffer on the enable
-  branch, or a slew-repair buffer on the split enable's trunk. Run d0-route-1 met the 30 ps everywhere (+30.3
-  ps), kept +29.2 ps on the extraction of its routed database, and met 1.052 ns by 19.6 ps at SS in a
-  partial signoff run on its final database (slack, electrical, clocks). That run failed electrical on one
-  96-load net at the fast corner (11 pins, up to 326.7 ps against 320 ps), which the flow's slew repairs
-  did not flag; the full `make signoff-d0` and the release run have not been made.
-- D0's port registers' `aclk` arrivals spread over 41.4 ps at the slow corner after the tree (303.6 to 345.0
-  ps), against the 30 ps that `make d0-clock-skew` checks (it refuses a port register clocked four buffers
-  late, `make d0-clock-skew-port-fails`). The late registers hang on leaf buffers up to 73 um from their
-  parents in the south corners; of the tree builder's settings only a tighter unbalance helped (46.2 to 41.4
-  ps), and moving registers and leaves between nets after the tree made it worse (58.3 ps on C0's tree). An own
-  trunk over those corners is the next step; it was not tried.
-- D0's `[[retimed]]` list is C0's: its netlist has the same 10,553 flip-flop names as A0's, so the same RTL
-  registers lack a partner, but signoff's rtl check has not yet been run on a D0 netlist.
+- D0 is not signed off. Its release run ended SIGNOFF FAIL on rtl and frozen; both rows were written after
+  that run, so no D0 run has yet read them, and with them a run ends SIGNOFF OPEN, not PASS.
+  - frozen: signoff 1.6d reads the pin-only DEF of A0's pins as the start and stops with `start.v holds no
+    cell`; nothing is judged. Stand-in: the floorplan check with that DEF (pass) and the moved pin it refuses.
+  - rtl: the same counts as on C0 (1,935 registers, 14 macro inputs), with same-named registers left without a
+    partner. Unlike C0, D0's logic is its own synthesis, and no passing rtl run covers it; the stand-in
+    `make d0-rtl-cosim` (400,000 cycles on the final netlist) is not a proof. A four-state (xprop) run was made
+    on the RTL only, not on D0's final netlist.
+- D0's port registers' `aclk` arrivals spread over 58.0 ps at the slow corner on the extraction of the
+  hand-off views (271.3 to 329.4 ps), against the 30 ps that `make d0-clock-skew` checks; the check fails and
+  stays in `make signoff-d0`, which therefore exits 1 after running signoff (it refuses a port register
+  clocked four buffers late, `make d0-clock-skew-port-fails`). Run d0-route-1's 41.4 ps was read on the tree
+  database with placement estimates, a different measure. The late registers hang on leaf buffers 60 to 80 um
+  from their parents; of the tree builder's settings only a tighter unbalance helped, and a probe that gave
+  each group of late leaves a clone of its parent reached 30.3 ps at best on the tree database, with those
+  registers clocked about 12 ps earlier, so it is not in the flow (runs/release_1_2.rst). A tree of the port
+  registers' own is the next step.
+- C0's `tool:` row was not tried again in this release: C0's final database is not on this machine and C0 is
+  not rebuilt for it.
 
 - C0 has SIGNOFF OPEN in release 1.1 (run release-1-1), with rtl under the tool row
   `knitting_smmu_c0:rtl` in `signoff/pending` (make c0-rtl-cosim stands in, not a proof), so the
@@ -246,7 +266,8 @@ One sign-off item is open in `signoff/pending`: `knitting_smmu_c0:rtl`, a tool r
   803), whose chains start at flip-flop outputs and at input ports, whose budgets start at the
   mean clock arrival with no minimum delay; the tree was left as it is. C0 sets a 5 ps margin
   from A0's correlation and has 2,716 hold buffers (scan shift 764, port registers 1,342, functional 610; run c0-route-1).
-- CI passed on a clean clone of commit 1f414e9 with an empty HOME (12 passed, 0 failed, D0's configuration
+- CI passed on a clean clone of commit b4e703e (release 1.2) with an empty HOME, 12 passed, 0 failed, in 691 s,
+  with D0's release build running beside it; on a clean clone of commit 1f414e9 (12 passed, 0 failed, D0's configuration
   included) in 872 s, with D0's detailed route running beside it. It took 641 s on the landing of commit 7221e22, and 670 s on a clean clone of commit ca877e4 with an empty
   HOME, with a sign-off run beside it (1,101 s, 18 minutes, on a clean clone of commit a103482,
   and 27 minutes when confined to four cores, run ci-place). Global placement with its repair is
