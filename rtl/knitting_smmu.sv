@@ -220,6 +220,13 @@ module knitting_smmu
   axi_addr_t issue_aw;
   logic ar_credit_ok;
   logic aw_credit_ok;
+  logic [5:0] read_total;
+  logic read_counting;
+  logic [5:0] write_total;
+  logic [1:0] ar_held;
+  logic [3:0] aw_held;
+  logic [3:0] emit_live;
+  logic [3:0][ID_W-1:0] emit_ids;
   logic [NUM_IDS-1:0] read_idle;
   logic write_idle;
 
@@ -404,12 +411,14 @@ module knitting_smmu
     .ar_accepted(ar_accepted),
     .ar_waiting(ar_waiting),
     .ar_ready_next(ar_ready_next),
+    .ar_held(ar_held),
     .ar_head_valid(ar_head_valid),
     .ar_head(ar_head),
     .ar_head_pop(ar_head_pop),
     .aw_accepted(aw_accepted),
     .aw_waiting(aw_waiting),
     .aw_ready_next(aw_ready_next),
+    .aw_held(aw_held),
     .aw_present_valid(aw_present_valid),
     .aw_present(aw_present),
     .aw_present_stream(aw_stream),
@@ -432,6 +441,8 @@ module knitting_smmu
     .emit_id(emit_id),
     .emit_len(emit_len),
     .emit_room(emit_room),
+    .emit_live(emit_live),
+    .emit_ids(emit_ids),
     .unmatched_push(unmatched_push),
     .unmatched_entry(unmatched_entry),
     .unmatched_ticket(unmatched_ticket),
@@ -484,6 +495,7 @@ module knitting_smmu
     .ar_accepted(ar_accepted),
     .ar_waiting(ar_waiting),
     .ar_ready_next(ar_ready_next),
+    .ar_held(ar_held),
     .ar_head_valid(ar_head_valid),
     .ar_head(ar_head),
     .ar_head_pop(ar_head_pop),
@@ -493,6 +505,7 @@ module knitting_smmu
     .aw_accepted(aw_accepted),
     .aw_waiting(aw_waiting),
     .aw_ready_next(aw_ready_next),
+    .aw_held(aw_held),
     .aw_present_valid(aw_present_valid),
     .aw_present(aw_present),
     .aw_present_pop(aw_present_pop),
@@ -510,6 +523,8 @@ module knitting_smmu
     .emit_id(emit_id),
     .emit_len(emit_len),
     .emit_room(emit_room),
+    .emit_live(emit_live),
+    .emit_ids(emit_ids),
     .unmatched_push(unmatched_push),
     .unmatched_entry(unmatched_entry),
     .unmatched_ticket(unmatched_ticket),
@@ -527,6 +542,9 @@ module knitting_smmu
     .issue_aw(issue_aw),
     .ar_credit_ok(ar_credit_ok),
     .aw_credit_ok(aw_credit_ok),
+    .read_total(read_total),
+    .read_counting(read_counting),
+    .write_total(write_total),
     .read_idle(read_idle),
     .tlb_access(tlb_access),
     .tlb_write_way(tlb_write_way),
@@ -670,6 +688,9 @@ module knitting_smmu
     .issue_aw(issue_aw),
     .ar_credit_ok(ar_credit_ok),
     .aw_credit_ok(aw_credit_ok),
+    .read_total(read_total),
+    .read_counting(read_counting),
+    .write_total(write_total),
     .w_valid(w_out_valid),
     .w_data(w_out_data),
     .w_strb(w_out_strb),

@@ -11,6 +11,7 @@ module smmu_issue_queue
   output axi_addr_t out,
   input  logic out_ready,
   output logic pop,
+  output logic load,
   output logic empty
 );
 
@@ -79,6 +80,7 @@ module smmu_issue_queue
     end
   end
 
+  assign load = direct | (pop & (count_q != 3'd0));
   assign out_valid = out_valid_q;
   assign out = out_q;
   assign empty = count_q == 3'd0;

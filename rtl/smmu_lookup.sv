@@ -10,6 +10,7 @@ module smmu_lookup
   input  logic ar_accepted,
   input  logic ar_waiting,
   output logic ar_ready_next,
+  input  logic [1:0] ar_held,
   input  logic ar_head_valid,
   input  axi_addr_t ar_head,
   output logic ar_head_pop,
@@ -21,6 +22,7 @@ module smmu_lookup
   input  logic aw_accepted,
   input  logic aw_waiting,
   output logic aw_ready_next,
+  input  logic [3:0] aw_held,
   input  logic aw_present_valid,
   input  axi_addr_t aw_present,
   output logic aw_present_pop,
@@ -40,6 +42,8 @@ module smmu_lookup
   output logic [ID_W-1:0] emit_id,
   output logic [7:0] emit_len,
   input  logic emit_room,
+  input  logic [3:0] emit_live,
+  input  logic [3:0][ID_W-1:0] emit_ids,
   output logic unmatched_push,
   output axi_addr_t unmatched_entry,
   output logic [TICKET_W-1:0] unmatched_ticket,
@@ -59,6 +63,9 @@ module smmu_lookup
   output axi_addr_t issue_aw,
   input  logic ar_credit_ok,
   input  logic aw_credit_ok,
+  input  logic [5:0] read_total,
+  input  logic read_counting,
+  input  logic [5:0] write_total,
   input  logic [NUM_IDS-1:0] read_idle,
 
   // TLB
@@ -323,7 +330,36 @@ module smmu_lookup
   logic probe_result;
   logic [1:0] probe_way;
 
-  assign probe_request = completion_valid_q & completion_fill & !probe_done_q & !probe_pending_q;
+  // a fill waits while its set holds another fill whose head has not yet
+  // looked it up, so no fill is evicted before its head's next lookup
+  localparam int FENCES = 4;
+
+  logic [FENCES-1:0] fence_valid_q;
+  logic [FENCES-1:0][7:0] fence_set_q;
+  logic [FENCES-1:0][CTX_W-1:0] fence_context_q;
+  logic [FENCES-1:0] fence_match;
+  logic [FENCES-1:0] fence_free;
+  logic [FENCES-1:0] fence_clear;
+  logic fence_allowed_q;
+  logic fill_dropped_q;
+  logic fence_take;
+
+  for (genvar k = 0; k < FENCES; k++) begin : g_fence_match
+    assign fence_match[k] = fence_valid_q[k] & (fence_set_q[k] == completion_q.ipa_page[7:0]);
+  end
+
+  always_comb begin
+    fence_free = '0;
+    for (int k = FENCES - 1; k >= 0; k--) begin
+      if (!fence_valid_q[k]) begin
+        fence_free = '0;
+        fence_free[k] = 1'b1;
+      end
+    end
+  end
+
+  assign probe_request = completion_valid_q & completion_fill & !probe_done_q & !probe_pending_q & fence_allowed_q;
+  assign fence_take = grant_completion & completion_fill;
   assign completion_ready = completion_valid_q & (!completion_fill | probe_done_q);
 
   always_comb begin
@@ -367,6 +403,37 @@ module smmu_lookup
       completion_valid_q <= 1'b1;
     end else if (grant_completion) begin
       completion_valid_q <= 1'b0;
+    end
+  end
+
+  // a fill still waiting while an invalidation covers it is dropped, so its
+  // head walks again, because the sweep may already have passed its set
+  logic completion_covered;
+
+  assign completion_covered = (inval_kind == INVAL_ALL) | ((completion_q.vmid == inval_vmid) & ((inval_kind != INVAL_PAGE) | (completion_q.ipa_page == inval_ipa_page)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence_valid_q <= '0;
+      fence_allowed_q <= 1'b0;
+      fill_dropped_q <= 1'b0;
+    end else begin
+      fence_valid_q <= (fence_valid_q & ~fence_clear) | (fence_take ? fence_free : '0);
+      fence_allowed_q <= completion_valid_q & !completion_load & !grant_completion & !(|fence_match) & (|fence_free);
+      if (completion_load) begin
+        fill_dropped_q <= 1'b0;
+      end else if (completion_valid_q & completion_covered & (inval_start | tlb_sweep_busy)) begin
+        fill_dropped_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < FENCES; k++) begin
+      if (fence_take & fence_free[k]) begin
+        fence_set_q[k] <= completion_q.ipa_page[7:0];
+        fence_context_q[k] <= completion_q.context_index;
+      end
     end
   end
 
@@ -527,6 +594,8 @@ module smmu_lookup
   logic other_eligible;
   logic other_request;
   logic [1:0] replay_write;
+  logic read_room_q;
+  logic write_room_q;
   logic replay_turn_q;
   logic arrival_turn_q;
   logic [1:0] owner0_q;
@@ -541,9 +610,9 @@ module smmu_lookup
   assign replay_write[1] = replay_entry[1][95];
   assign ar_eligible = m_ar_valid_q & ar_credit_ok & (m_ar_matched_q ? (|(m_ar_select_q & room_vector)) : unmatched_room);
   assign aw_eligible = m_aw_valid_q & aw_credit_ok & gate_room & (!m_aw_matched_q | (|(m_aw_select_q & room_vector)));
-  assign replay_eligible[0] = replay_valid[0] & (replay_write[0] ? (aw_credit_ok & gate_room) : ar_credit_ok);
-  assign replay_eligible[1] = replay_valid[1] & (replay_write[1] ? (aw_credit_ok & gate_room) : ar_credit_ok);
-  assign unmatched_eligible = unmatched_valid & unmatched_armed_q & !unmatched_inflight_q & ar_credit_ok;
+  assign replay_eligible[0] = replay_valid[0] & (replay_write[0] ? (aw_credit_ok & write_room_q & gate_room) : (ar_credit_ok & read_room_q));
+  assign replay_eligible[1] = replay_valid[1] & (replay_write[1] ? (aw_credit_ok & write_room_q & gate_room) : (ar_credit_ok & read_room_q));
+  assign unmatched_eligible = unmatched_valid & unmatched_armed_q & !unmatched_inflight_q & ar_credit_ok & read_room_q;
   assign other_eligible = probe_request | completion_ready | table_req_valid | (fault_count_q != 2'd0) | sweep_request | unmatched_eligible | (|replay_eligible);
   assign other_request = other_eligible;
 
@@ -611,6 +680,8 @@ module smmu_lookup
   logic tie_ar_first_q;
   logic single_ar_q;
   logic single_ar;
+  logic ar_forecast;
+  logic aw_forecast;
 
   always_comb begin
     owner2_next = owner2_q;
@@ -648,16 +719,17 @@ module smmu_lookup
 
   always_comb begin
     if (owner3_next == OWNER_NONE) begin
-      ar_ready_next = 1'b1;
-      aw_ready_next = 1'b1;
+      ar_forecast = 1'b1;
+      aw_forecast = 1'b1;
     end else if (other_request & (owner3_next != OWNER_OTHER)) begin
-      ar_ready_next = 1'b0;
-      aw_ready_next = 1'b0;
+      ar_forecast = 1'b0;
+      aw_forecast = 1'b0;
     end else begin
-      ar_ready_next = single_ar;
-      aw_ready_next = !single_ar;
+      ar_forecast = single_ar;
+      aw_forecast = !single_ar;
     end
   end
+
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -699,7 +771,7 @@ module smmu_lookup
   assign replay_selected = replay_bank ? replay_entry[1] : replay_entry[0];
   assign replay_address = replay_selected[94:0];
   assign fault_head = fault_fifo_q[fault_read_q];
-  assign completion_fill = (completion_q.fault_type == FAULT_NONE) & !completion_q.retry;
+  assign completion_fill = (completion_q.fault_type == FAULT_NONE) & !completion_q.retry & !fill_dropped_q;
   assign completion_fault = (completion_q.fault_type != FAULT_NONE) & !completion_q.retry;
   assign completion_record = completion_fault & !record_valid_q[completion_q.context_index];
   assign fault_record = !record_valid_q[fault_head.context_index];
@@ -957,6 +1029,13 @@ module smmu_lookup
   logic s3_same_prev_id_q;
   logic s3_same_older_id_q;
   logic [ID_W-1:0] prev_id_q;
+  logic s3_emit_waiting_q;
+  logic prev_emit_q;
+  logic [3:0] s2_emit_match;
+
+  for (genvar k = 0; k < 4; k++) begin : g_emit_match
+    assign s2_emit_match[k] = emit_live[k] & (emit_ids[k] == s2_q.addr.id);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -995,12 +1074,67 @@ module smmu_lookup
     // s3_q.addr.id becomes prev_id_q next cycle, and prev_id_q the older one
     s3_same_prev_id_q <= s2_q.addr.id == s3_q.addr.id;
     s3_same_older_id_q <= s2_q.addr.id == prev_id_q;
+    s3_emit_waiting_q <= |s2_emit_match;
     case (s2_q.word)
       WORD_VTCR: table_rsp_rdata <= vtcr_word;
       WORD_BASE: table_rsp_rdata <= base_word;
       default: table_rsp_rdata <= fault_word;
     endcase
   end
+
+  // addresses held in the block count against the 31 outstanding, from
+  // acceptance on, so an accepted hit never waits for a response. Replays and
+  // the unmatched-read queue take a registered credit with one more in hand.
+  logic [5:0] reads_held;
+  logic [5:0] writes_held;
+  logic s2_read;
+  logic s3_read;
+  logic s2_write_replay;
+  logic s3_write_replay;
+
+  assign s2_read = s2_valid_q & !s2_q.write & ((s2_q.kind == KIND_ARRIVAL) | (s2_q.kind == KIND_REPLAY) | (s2_q.kind == KIND_UNMATCHED));
+  assign s3_read = s3_valid_q & !s3_q.write & ((s3_q.kind == KIND_ARRIVAL) | (s3_q.kind == KIND_REPLAY) | (s3_q.kind == KIND_UNMATCHED));
+  assign s2_write_replay = s2_valid_q & s2_q.write & (s2_q.kind == KIND_REPLAY);
+  assign s3_write_replay = s3_valid_q & s3_q.write & (s3_q.kind == KIND_REPLAY);
+  assign reads_held = read_total + 6'(read_counting) + 6'(ar_held) + 6'(m_ar_valid_q) + 6'(s2_read) + 6'(s3_read);
+  assign writes_held = write_total + 6'(aw_held) + 6'(s2_write_replay) + 6'(s3_write_replay);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_room_q <= 1'b0;
+      write_room_q <= 1'b0;
+    end else begin
+      read_room_q <= reads_held <= 6'd27;
+      write_room_q <= writes_held <= 6'd27;
+    end
+  end
+
+  // a channel whose address missed its forecast slot takes no new address
+  // until the ones it holds have had the slot, so a backlog never builds up
+  // behind the forecast
+  logic ar_late_q;
+  logic aw_late_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_late_q <= 1'b0;
+      aw_late_q <= 1'b0;
+    end else begin
+      if ((owner0_q == OWNER_AR) & (m_ar_valid_q | ar_head_valid) & !grant_ar) begin
+        ar_late_q <= 1'b1;
+      end else if (!m_ar_valid_q & !ar_head_valid) begin
+        ar_late_q <= 1'b0;
+      end
+      if (((owner0_q == OWNER_AW) & (m_aw_valid_q | aw_present_valid) & !grant_aw) | hold_event) begin
+        aw_late_q <= 1'b1;
+      end else if (!m_aw_valid_q & !aw_present_valid & !write_held_q) begin
+        aw_late_q <= 1'b0;
+      end
+    end
+  end
+
+  assign ar_ready_next = ar_forecast & !ar_late_q & (reads_held <= 6'd28);
+  assign aw_ready_next = aw_forecast & !aw_late_q & (writes_held <= 6'd28);
 
   // S3 decision
   logic same_take;
@@ -1011,6 +1145,7 @@ module smmu_lookup
   logic [TICKET_W-1:0] ticket_after;
   logic [TICKET_W-1:0] serve_after;
   logic idle_now;
+  logic emit_clear;
   logic [1:0] c_state;
   logic [3:0] c_head;
   logic [3:0] c_tail;
@@ -1061,6 +1196,9 @@ module smmu_lookup
   assign serve_after = same_retire ? s3_serve_plus_two_q : s3_serve_plus_one_q;
   // reads issued in the last two cycles are not yet in the per-ID counters
   assign idle_now = s3_idle_q & !(prev_issue_read_q & s3_same_prev_id_q) & !(older_issue_read_q & s3_same_older_id_q);
+  // a read does not issue while a local answer of its ID waits to enter R,
+  // because later downstream beats of that ID could pass it there
+  assign emit_clear = !s3_emit_waiting_q & !(prev_emit_q & s3_same_prev_id_q);
 
   assign s3_live = s3_valid_q & !s3_q.squash;
   assign s3_arrival = s3_live & (s3_q.kind == KIND_ARRIVAL);
@@ -1166,7 +1304,7 @@ module smmu_lookup
           do_write_answer = 1'b1;
           do_hold_write = 1'b1;
         end
-      end else if (s3_q.pass & no_ticket) begin
+      end else if (s3_q.pass & no_ticket & emit_clear) begin
         do_issue = 1'b1;
       end else if (!s3_q.pass & no_ticket & idle_now & emit_room) begin
         do_emit = 1'b1;
@@ -1207,7 +1345,7 @@ module smmu_lookup
         do_take = !s3_q.write;
         do_hold_write = s3_q.write;
       end else if (identity | tlb_usable) begin
-        if (s3_q.write | no_ticket) begin
+        if (s3_q.write | (no_ticket & emit_clear)) begin
           do_issue = 1'b1;
           do_release = 1'b1;
         end else begin
@@ -1245,7 +1383,7 @@ module smmu_lookup
         do_stall = fault_room;
         do_block = 1'b1;
       end else if (identity | tlb_usable) begin
-        if (s3_q.write | ticket_oldest) begin
+        if (s3_q.write | (ticket_oldest & emit_clear)) begin
           do_issue = 1'b1;
           do_retire = !s3_q.write;
           do_advance = 1'b1;
@@ -1258,13 +1396,17 @@ module smmu_lookup
       end
     end else if (s3_unmatched) begin
       unmatched_tried = 1'b1;
-      if (ticket_oldest & (s3_q.pass | (idle_now & emit_room))) begin
+      if (ticket_oldest & (s3_q.pass ? emit_clear : (idle_now & emit_room))) begin
         unmatched_done = 1'b1;
         do_issue = s3_q.pass;
         do_emit = !s3_q.pass;
         do_retire = 1'b1;
       end
     end
+  end
+
+  for (genvar k = 0; k < FENCES; k++) begin : g_fence_clear
+    assign fence_clear[k] = s3_replay & (s3_q.context_index == fence_context_q[k]);
   end
 
   assign s3_retire = do_retire;
@@ -1309,6 +1451,7 @@ module smmu_lookup
       prev_retire_q <= 1'b0;
       prev_issue_read_q <= 1'b0;
       older_issue_read_q <= 1'b0;
+      prev_emit_q <= 1'b0;
       write_held_q <= 1'b0;
     end else begin
       global_fault_valid <= do_global_fault;
@@ -1316,6 +1459,7 @@ module smmu_lookup
       prev_retire_q <= do_retire;
       prev_issue_read_q <= do_issue & !s3_q.write;
       older_issue_read_q <= prev_issue_read_q;
+      prev_emit_q <= do_emit;
       if (do_hold_write) begin
         write_held_q <= 1'b1;
       end else if (write_held_clear | write_answer_done) begin

@@ -12,6 +12,9 @@ module smmu_master_port
   input  axi_addr_t issue_aw,
   output logic ar_credit_ok,
   output logic aw_credit_ok,
+  output logic [5:0] read_total,
+  output logic read_counting,
+  output logic [5:0] write_total,
 
   // write data from the gate
   input  logic w_valid,
@@ -90,16 +93,16 @@ module smmu_master_port
   input  logic m_axi_rlast
 );
 
-  localparam int OUTSTANDING_LIMIT = 27;
-
   // issue registers, each with a four-entry queue behind it
   logic ar_out_valid;
   axi_addr_t ar_out;
   logic ar_pop;
+  logic ar_load;
   logic ar_queue_empty;
   logic aw_out_valid;
   axi_addr_t aw_out;
   logic aw_pop;
+  logic aw_load;
   logic aw_queue_empty;
 
   smmu_issue_queue u_ar_queue (
@@ -111,6 +114,7 @@ module smmu_master_port
     .out(ar_out),
     .out_ready(m_axi_arready),
     .pop(ar_pop),
+    .load(ar_load),
     .empty(ar_queue_empty)
   );
 
@@ -123,6 +127,7 @@ module smmu_master_port
     .out(aw_out),
     .out_ready(m_axi_awready),
     .pop(aw_pop),
+    .load(aw_load),
     .empty(aw_queue_empty)
   );
 
@@ -158,7 +163,9 @@ module smmu_master_port
   logic w_push;
   logic w_pop;
 
-  // write data waits for its address handshake downstream.
+  // a write's data may go once its address is driven on AW: the count opens
+  // when the address enters the issue register, not at its handshake, because
+  // a slave may hold AWREADY low until it sees WVALID.
   logic [3:0] w_open_q;
   logic [3:0] w_open_next;
   logic w_open_any_q;
@@ -166,7 +173,7 @@ module smmu_master_port
   assign w_ready = !w_skid_valid_q;
   assign w_push = w_valid & w_ready;
   assign w_pop = w_main_valid_q & w_open_any_q & m_axi_wready;
-  assign w_open_next = w_open_q + {3'd0, aw_pop} - {3'd0, w_pop & w_main_q[DATA_W+STRB_W]};
+  assign w_open_next = w_open_q + {3'd0, aw_load} - {3'd0, w_pop & w_main_q[DATA_W+STRB_W]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -373,10 +380,14 @@ module smmu_master_port
       read_count_q <= read_count_next;
       read_total_q <= read_total_next;
       write_total_q <= write_total_next;
-      ar_credit_ok <= (read_total_q < 6'(OUTSTANDING_LIMIT)) & ar_queue_empty & !drain_start & !drain_active_q;
-      aw_credit_ok <= (write_total_q < 6'(OUTSTANDING_LIMIT)) & aw_queue_empty & !drain_start & !drain_active_q;
+      ar_credit_ok <= ar_queue_empty & !drain_start & !drain_active_q;
+      aw_credit_ok <= aw_queue_empty & !drain_start & !drain_active_q;
     end
   end
+
+  assign read_total = read_total_q;
+  assign read_counting = counted_valid_q;
+  assign write_total = write_total_q;
 
   for (genvar i = 0; i < NUM_IDS; i++) begin : g_idle
     assign read_idle[i] = read_count_q[i] == 5'd0;

@@ -58,6 +58,7 @@ module smmu_slave_port
   output logic ar_accepted,
   output logic ar_waiting,
   input  logic ar_ready_next,
+  output logic [1:0] ar_held,
   output logic ar_head_valid,
   output axi_addr_t ar_head,
   input  logic ar_head_pop,
@@ -66,6 +67,7 @@ module smmu_slave_port
   output logic aw_accepted,
   output logic aw_waiting,
   input  logic aw_ready_next,
+  output logic [3:0] aw_held,
   output logic aw_present_valid,
   output axi_addr_t aw_present,
   output logic [SID_W-1:0] aw_present_stream,
@@ -94,6 +96,8 @@ module smmu_slave_port
   input  logic [ID_W-1:0] emit_id,
   input  logic [7:0] emit_len,
   output logic emit_room,
+  output logic [3:0] emit_live,
+  output logic [3:0][ID_W-1:0] emit_ids,
 
   // ticketed answer queue for reads without a context
   input  logic unmatched_push,
@@ -162,6 +166,7 @@ module smmu_slave_port
   end
 
   assign s_axi_arready = ar_ready_q & rst_n;
+  assign ar_held = ar_count_q;
   assign ar_head_valid = ar_count_q != 2'd0;
   assign ar_head = ar_entry_q[ar_read_q];
 
@@ -215,6 +220,7 @@ module smmu_slave_port
   end
 
   assign s_axi_awready = aw_ready_q & rst_n;
+  assign aw_held = aw_tail_q - aw_head_q;
   assign aw_present_valid = aw_present_q != aw_tail_q;
   assign aw_present = aw_entry_q[aw_present_q[2:0]];
 
@@ -447,6 +453,15 @@ module smmu_slave_port
   end
 
   assign emit_room = emit_count_q != 3'd4;
+
+  // answers not yet in R, for the order of their IDs
+  for (genvar k = 0; k < 4; k++) begin : g_emit_live
+    logic [1:0] emit_age;
+
+    assign emit_age = 2'(k) - emit_read_q;
+    assign emit_live[k] = {1'b0, emit_age} < emit_count_q;
+    assign emit_ids[k] = emit_entry_q[k][ID_W-1:0];
+  end
 
   // read data return
   logic r_main_valid_q;
