@@ -90,7 +90,7 @@ Port               Dir    Width  Notes
 ``m_axi_awprot``   out    3
 ``m_axi_awqos``    out    4
 ``m_axi_awuser``   out    16     stream ID
-``m_axi_wvalid``   out    1      only after the AW handshake of its write
+``m_axi_wvalid``   out    1      once its write's AWVALID is driven, in AW order
 ``m_axi_wready``   in     1
 ``m_axi_wdata``    out    128
 ``m_axi_wstrb``    out    16
@@ -204,11 +204,13 @@ gives the context. What happens next depends on the match and on the context's m
 
 An issued transaction keeps its ID, length, size, burst, lock, prot, QoS and user fields. Its address is
 PA[47:12] from the translation with IPA[11:0]. A burst cannot cross 4 KB, so one translation covers it. Write data
-is passed on unchanged, and only after the AW handshake of its write downstream. At most 31 reads and 31 writes
-are outstanding downstream. Downstream R and B responses are returned upstream unchanged.
+is passed on unchanged, in AW order, once its write's address is driven on AW, so a slave may wait for WVALID
+before it raises AWREADY. At most 31 reads and 31 writes are outstanding downstream. Downstream R and B responses
+are returned upstream unchanged.
 
 A local answer carries the transaction's ID and SLVERR. A read answer has ARLEN+1 beats of zero data with RLAST on
-the last beat, and is sent after every earlier read with its ID has had its response. A write answer is sent
+the last beat, and is sent after every earlier read with its ID has had its response. No later read with its ID
+issues until the answer has entered R. A write answer is sent
 after every data beat of the write, up to WLAST, has been accepted and dropped, and after no write of any ID is
 outstanding downstream.
 
@@ -268,6 +270,15 @@ Room also gates the readies. ``s_axi_arready`` is high only if the AR slice hold
 cycle. ``s_axi_awready`` is high only if the AW buffer holds at most seven writes and at most one that has not yet
 been presented to the lookup. A context queue full at eight (counting its transactions in S1 to S3), or the
 unmatched-read queue holding more than one entry, also stops its channel.
+
+The outstanding limit acts at the readies as well. ``s_axi_arready`` is high only while at most 28 reads are
+outstanding downstream or held in the block (the AR slice, stage M and S2 to S3), and ``s_axi_awready`` only while
+at most 28 writes are outstanding or held (the AW buffer and replays in S2 to S3). Replays and the unmatched-read
+queue take the slot only while at most 27 are held, so no more than 31 are ever outstanding, and an accepted hit
+never waits for a response. A channel whose accepted address cannot take the slot it owns (a sync drain, a full
+downstream issue queue, a held write or a full context queue) is not ready again until every address it holds has
+been granted. At most three addresses per channel wait in this way, and they take the slot ahead of new arrivals
+once the cause has ended.
 
 The other users of the slot are walk completions, table accesses from APB, fault records, invalidation steps, the
 unmatched-read queue and replays, and each takes slots from the hit streams. A sync drain also stops new lookups
@@ -594,8 +605,10 @@ outcome depends on which goes first, the order is stated as free, and either res
    * - unmatched reads while the unmatched-read queue is busy
      - The queue holds four ticketed reads. AR stops for every stream while it holds more than one.
    * - a walk fills the TLB, and another fill or a sweep reaches that set before the head replays
-     - If the entry is evicted or invalidated, the head misses and walks again. The number of repeated walks is
-       not bounded, and order is kept.
+     - Another fill into that set waits until the head has been looked up (up to four sets wait in this way), so
+       the head hits unless a sweep removed the entry. A head that holds the oldest ticket of its ARID, or is the
+       held write, walks at most once more before it issues, unless an invalidation removes its entry. Order is
+       kept.
    * - resume or terminate while the context's queue replays, or before it has stalled
      - Ignored, because the context is not stalled.
    * - resume or terminate in the cycle a new arrival for the stalled context comes
@@ -638,7 +651,8 @@ outcome depends on which goes first, the order is stated as free, and either res
    * - a local answer and a downstream response for one ID
      - Returned in ticket order, which is arrival order. A local read answer is sent after every earlier issued
        read with its ID has had its response, and a local write answer after no write is outstanding. R and B
-       change source only after a last beat.
+       change source only after a last beat, and a later read with the ID of a local read answer issues only once
+       that answer has entered R.
    * - two walk engines on the walk master
      - Round-robin. Responses are routed by ID, and the order between engines is free.
    * - fault record write and a ``CTX_FSR`` clear of one context
@@ -655,7 +669,9 @@ outcome depends on which goes first, the order is stated as free, and either res
        accepted and dropped.
    * - new traffic while a sync drains
      - No new lookup is granted until every transaction issued before the drain has had its response. The
-       traffic then flows again, and it never extends the drain.
+       traffic then flows again, and it never extends the drain. A channel stops accepting once one of its
+       addresses has missed its slot, so at most three addresses per channel wait for the drain. They take the
+       slot first when it ends, and hits accepted after that issue in cycle 5 or 6.
    * - ``SYNC`` write while a sync is pending
      - The sync sequence restarts, and ``SYNC[0]`` clears when the restarted sync completes.
    * - lookup after a ``TLBI_CMD`` write while its sweep runs

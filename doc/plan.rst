@@ -183,6 +183,16 @@ Other users therefore reserve a slot by lowering the forecast and never take the
 already been accepted. An accepted address owns the slot in cycle 2 and issues in cycle 5, or owns it in cycle 3
 and issues in cycle 6, so the hit bound is six cycles.
 
+Two more conditions gate the readies, so that the bound holds for every address that is accepted. The limit of 31
+outstanding reads and 31 outstanding writes counts an address from its acceptance: a channel is ready only while
+at most 28 of its addresses are outstanding downstream or held in the block (AR slice or AW buffer, stage M, S2 and
+S3). Replays and the unmatched-read queue take the slot only with a registered credit, given while at most 27 are
+held, so the count never passes 31 and an accepted arrival never waits for a response. An address that cannot use
+the slot it owns (credits held low by a sync drain or a full downstream issue queue, a held write, a full context
+queue) stops its channel: the channel takes no new address until every address it holds has been granted. Its
+waiting addresses, at most three per channel, then take free slots ahead of new ones, and no backlog builds up
+behind the forecast.
+
 The TLB read, compare and select are split over S2 and S3 so that no cycle holds more than the SRAM access plus a
 compare or a select. The compare of two ways sits beside their macros, and only a preselected pair result travels
 to the spine.
@@ -232,10 +242,13 @@ check them. A transaction *leaves* the block when its address issues downstream 
    that misses or is blocked squashes the younger replays of its context in S1 and S2, and the queue's read
    pointer rewinds to it. When an arrival and a replay of one context meet in S1, the arrival joins the queue
    tail, whichever of them takes the slot.
-7. A walk engine never holds a finished walk. When its walk ends it fills the TLB at once and is free for the
-   next walk. The fill first reads its TLB set, so a set never holds one page twice, and otherwise replaces the
-   way given by a rotating choice. The queue head of that context then replays from the TLB once it holds the
-   oldest ticket of its ARID, or is the held write. The head is not carried to S3 with the walked translation.
+7. A walk engine never holds a finished walk. When its walk ends its completion is taken into the completion
+   register and the engine is free for the next walk. The fill first reads its TLB set, so a set never holds one
+   page twice, and otherwise replaces the way given by a rotating choice. A fill fences its set until the queue
+   head of its context has been looked up in S3, whatever the outcome, and a fill into a fenced set waits before
+   its set read. Up to four sets are fenced at once. A fill that waits while an invalidation covers it is dropped,
+   and its head is walked again. The head replays from the TLB and issues once it holds the oldest ticket of its
+   ARID, or is the held write. It is not carried to S3 with the walked translation.
 8. A fault in a context set to stall leaves the transaction at its queue head and the context stalled. Resume walks
    the head again and the queue replays behind it. Terminate answers every transaction of the context that passed
    S1 up to and including the cycle in which the command is taken, in queue order, with SLVERR. Later arrivals
@@ -247,7 +260,9 @@ check them. A transaction *leaves* the block when its address issues downstream 
    direction issued before it has had its downstream response, because responses for one ID return in order. A
    local write answer waits until no write of any ID is outstanding downstream, which is stricter. Reads without
    a context (unmatched streams) wait in a four-entry ticketed queue, and every local read answer needs room in a
-   four-deep answer buffer at the R port. A write is answered after its last data beat has been accepted and
+   four-deep answer buffer at the R port. While a local read answer waits in that buffer, no read with its ARID
+   issues: such a read takes a ticket and waits in its queue until the answer has entered R, because a later
+   downstream beat of the ID could otherwise pass the answer at the R port. A write is answered after its last data beat has been accepted and
    dropped. A local read answer has ARLEN+1 beats with RLAST on the last. R and B switch between downstream
    responses and local answers only after a last beat.
 10. A stalled read holds every later read with its ARID, in any context, and a stalled write holds every later
@@ -268,10 +283,12 @@ check them. A transaction *leaves* the block when its address issues downstream 
     drain but cannot extend it. A ``SYNC`` write while a sync is pending restarts the sequence.
 
 Rule 7 makes walk engines independent of order tickets. A walk engine that waited for its head's ticket could
-hold the last free engine while the owner of the oldest ticket needed one, and every engine would then wait.
-Progress after a fill relies on the TLB entry surviving until the head replays. A head whose entry was evicted by
-a later fill, or removed by a sweep, misses and walks again. This costs a repeated walk and never order, but there
-is no bound on the number of repeated walks under heavy eviction of one TLB set.
+hold the last free engine while the owner of the oldest ticket needed one, and every engine would then wait. The
+fence waits only for a lookup, which takes place whatever the head's ticket, so it cannot close such a cycle. It
+keeps each fill in the TLB until its head's next lookup, so that lookup hits unless a sweep removed the entry. A
+head that holds the oldest ticket of its ARID, or is the held write, therefore walks at most once more before it
+issues, unless an invalidation removes its entry. A head that is not yet the oldest may be evicted after its
+lookup and walk again when it replays.
 
 Walks
 -----
