@@ -7,8 +7,10 @@ VARIANT ?= walkers$(NUM_WALKERS)
 # scripts read from the environment, and the files that hold those values as inputs of the stages that read them
 SDC_DIR ?= constraints
 SYNTH_OVERRIDES ?=
-STAGE_VALUES ?=
-FLOORPLAN_INPUTS ?=
+include flow/outline.mk
+STAGE_VALUES ?= $(A0_OUTLINE)
+FLOORPLAN_VALUES ?= $(A0_OUTLINE)
+FLOORPLAN_INPUTS ?= flow/outline.mk
 PLACE_INPUTS ?=
 HOLD_INPUTS ?=
 SYNTH_INPUTS ?=
