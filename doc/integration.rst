@@ -34,15 +34,16 @@ Walk master
 
 The walk fabric sees single-beat 64-bit reads with ``ptw_axi_arid`` equal to the walk engine index, so it must
 accept up to ``NUM_WALKERS`` outstanding reads with different IDs. Their AxCACHE and AxPROT come from ``GCR``. Any
-response other than OKAY, EXOKAY included, is taken as an external abort. ``ptw_axi_rready`` is high from the
-second ``aclk`` cycle after ``aresetn`` is released, because no walk read can be outstanding then.
+response other than OKAY, EXOKAY included, is taken as an external abort. ``ptw_axi_rready`` rises after the
+third ``aclk`` edge that follows the rise of ``aresetn``, because no walk read can be outstanding then.
 
 Clocks
 ------
 
 ``aclk`` runs at 865 MHz in A0 and 900 MHz in B0 and times every AXI port and the interrupts. ``pclk`` runs at
 100 MHz and is asynchronous to ``aclk``. The only crossing is inside the APB bridge, so no timing relation between
-the clocks is needed at the chip level. Both clocks must run while their resets are asserted.
+the clocks is needed at the chip level. Both clocks must run while their resets are asserted. ``pclk`` may stop
+between APB accesses, because translation and interrupts do not need it.
 
 Each clock has its own tree inside the block, so the chip delivers it to one pin. The port budgets below count
 from the mean clock arrival at the port registers, which the chip's tree must take into account. The arrivals

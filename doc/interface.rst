@@ -142,9 +142,9 @@ The walk master has no length, size, burst or last signals. Every read is a sing
 INCR), and the fabric ties its own length, size and burst inputs to those values. ``ptw_axi_arid`` is the index of
 the walk engine, so at most ``NUM_WALKERS`` reads are outstanding, one per ID. AR passes a two-entry register
 slice, and ``ptw_axi_arcache`` and ``ptw_axi_arprot`` are taken from ``GCR`` when a read enters that slice. R is
-registered at the port. ``ptw_axi_rready`` is low while ``aresetn`` is asserted and high from the second ``aclk``
-cycle after its release, because no walk read can be outstanding then. A response with an ID that no engine is
-waiting for is dropped. EXOKAY counts as an external abort.
+registered at the port. ``ptw_axi_rready`` is low while ``aresetn`` is asserted and rises after the third ``aclk``
+edge that follows the rise of ``aresetn``, because no walk read can be outstanding then. A response with an ID
+that no engine is waiting for is dropped. EXOKAY counts as an external abort.
 
 APB4 slave
 ~~~~~~~~~~
@@ -208,9 +208,9 @@ is passed on unchanged, and only after the AW handshake of its write downstream.
 are outstanding downstream. Downstream R and B responses are returned upstream unchanged.
 
 A local answer carries the transaction's ID and SLVERR. A read answer has ARLEN+1 beats of zero data with RLAST on
-the last beat, and is sent after every earlier read with its ID has had its response. A write answer is sent
-after every data beat of the write, up to WLAST, has been accepted and dropped, and after no write of any ID is
-outstanding downstream.
+the last beat, and is sent after every earlier read with its ID has had its response. A local write answer is
+queued for B once every data beat of the write, up to WLAST, has been accepted and dropped and no write of any ID
+is outstanding downstream. Later writes may issue before its BVALID, and B keeps the order of each ID.
 
 Permission
 ~~~~~~~~~~
@@ -289,10 +289,11 @@ Registers are 32 bits at byte addresses on ``apb_paddr``. The request is taken i
    * - Access
      - ``pclk`` cycles, setup phase included
    * - flip-flop register (marked FF below), ``IDR``, ``GSR``, ``GFAR``, commands
-     - 6
+     - 6, or 7 when ``apb_psel`` stays high from the previous access, unless that access was refused
    * - context-table word (``CTX_VTCR``, ``CTX_TTBR_HI``, ``CTX_FSR``, ``CTX_FAR_LO``, ``CTX_FAR_HI``, and the
        committed base read through ``CTX_TTBR_LO``)
-     - 7
+     - 6 to 8. It is 6 when the lookup slot is free. Traffic that holds the slot for a few ``aclk`` cycles can
+       add 1, and ``apb_psel`` held high as for FF adds 1
    * - refused at once (unprivileged, or the ``aclk`` domain offline)
      - 2
    * - ``TLBI_CMD`` write while an invalidation is busy
@@ -415,7 +416,8 @@ Context n (0 to 31) has its registers at 0x1000 + 0x20 n.
    * - +0x10
      - ``CTX_FSR``
      - RW1C, word 2
-     - [0] valid, [3:1] fault type, [5:4] level, [6] write, [7] instruction, [31] context stalled (RO). Writing 1
+     - [0] valid, [3:1] fault type, [5:4] level, [6] write, [7] AxPROT[2] of the faulting transaction, writes
+       included, [31] context stalled (RO). Writing 1
        to [0] clears word 2 and the context's pending interrupt. Writing 0 to [0] does nothing.
    * - +0x14
      - ``CTX_FAR_LO``
@@ -449,7 +451,8 @@ The context table is three ``fakeram_32x46`` macros, one per word, with one row 
    * - 1 (BASE)
      - [35:0] table base[47:12], [45:36] zero
    * - 2 (FAULT)
-     - [0] valid, [3:1] fault type, [5:4] level, [6] write, [7] instruction, [43:8] IPA[47:12], [45:44] zero
+     - [0] valid, [3:1] fault type, [5:4] level, [6] write, [7] AxPROT[2] of the faulting transaction, writes
+       included, [43:8] IPA[47:12], [45:44] zero
 
 Fault types are 1 translation, 2 access flag, 3 permission, 4 address size and 5 external abort (an error
 response on the walk master).
@@ -502,7 +505,8 @@ SLVERR) but is not recorded. The global record (``GFSR``, ``GFAR_LO``, ``GFAR_HI
 stream answered with SLVERR while ``GFSR.valid`` is 0.
 
 ``irq_context[n]`` is high while context n has a pending interrupt and ``CTX_CR.irq_enable`` is set. The pending
-bit is set when a fault record is written for context n and cleared by writing 1 to ``CTX_FSR[0]``.
+bit is set when a fault record is written for context n and cleared by writing 1 to ``CTX_FSR[0]``. The record of
+a fault in a context set to terminate and the SLVERR answer of its transaction may come in either order.
 ``irq_global`` is high while ``GFSR.valid`` and ``GCR.global_irq_enable`` are both set. Both are levels driven from
 flip-flops in the ``aclk`` domain, and each follows the event that sets or clears it within 2 ``aclk`` cycles. A
 fault that arrives in the same cycle as a ``GFSR`` clearing write is recorded.
@@ -513,9 +517,10 @@ Commands
 An invalidation removes from the TLB and the walk cache every entry it covers: all entries for kind 0, the VMID's
 entries for kind 1, and for kind 2 the VMID's TLB entry for the page held in ``TLBI_ADDR_LO`` and ``TLBI_ADDR_HI``
 and its walk-cache entries whose 512 GB or 1 GB region holds that page. While the sweep runs, the entries it covers
-no longer hit, so the invalidation acts on every lookup after the command. Kind 0 takes 256 lookup slots. Kinds 1
-and 2 take about 3 ``aclk`` cycles per TLB set, about 770 cycles in all. ``GSR[0]`` reads 1 while an invalidation
-is busy.
+no longer hit, so the invalidation acts on every lookup after the command. Kind 0 takes 256 lookup slots. Kind 1
+takes about 3 ``aclk`` cycles per TLB set, about 770 cycles in all. Kind 2 sweeps only the page's TLB set and lasts
+as long as the walk-cache sweep, about 200 to 400 cycles (194 with no walk running). ``GSR[0]`` reads 1 while an
+invalidation is busy.
 
 A walk is marked when the invalidation covers it and the invalidation starts, or a sweep is busy, in any cycle
 from the one after the walk starts until its completion is taken. A marked walk fills neither the TLB nor the walk
@@ -560,7 +565,8 @@ Resets
        context table in 256 steps and the walk cache in 64. Every ``s_axi_`` ready output, ``m_axi_rready`` and
        ``m_axi_bready`` stay low until the sweeps end, at least 256 ``aclk`` cycles after ``aresetn`` rises,
        and are high by the 261st edge (the RTL raises them about 259 cycles after the release).
-       ``ptw_axi_rready`` is high from the second cycle after the release. Every register is at its reset value.
+       ``ptw_axi_rready`` rises after the third ``aclk`` edge that follows the rise of ``aresetn``. Every register
+       is at its reset value.
      - The ``pclk`` half starts once it sees the ``aclk`` half idle.
    * - access in the first cycle after release
      - An AXI address or data beat is accepted when its ready rises at the end of the sweep. An APB access
@@ -637,8 +643,8 @@ outcome depends on which goes first, the order is stated as free, and either res
      - Every later write, in any context, waits until the stalled context is resumed or terminated.
    * - a local answer and a downstream response for one ID
      - Returned in ticket order, which is arrival order. A local read answer is sent after every earlier issued
-       read with its ID has had its response, and a local write answer after no write is outstanding. R and B
-       change source only after a last beat.
+       read with its ID has had its response, and a local write answer is queued once no write is outstanding.
+       R and B change source only after a last beat.
    * - two walk engines on the walk master
      - Round-robin. Responses are routed by ID, and the order between engines is free.
    * - fault record write and a ``CTX_FSR`` clear of one context
@@ -651,8 +657,8 @@ outcome depends on which goes first, the order is stated as free, and either res
      - A clear that comes second removes the record. A fault in the same cycle as the clearing write, or after
        it, is recorded.
    * - a local answer to a write and writes outstanding downstream
-     - The answer waits until no write of any ID is outstanding downstream, after its own data has been
-       accepted and dropped.
+     - The answer is queued for B once no write of any ID is outstanding downstream and its own data has been
+       accepted and dropped. Later writes may issue before its BVALID.
    * - new traffic while a sync drains
      - No new lookup is granted until every transaction issued before the drain has had its response. The
        traffic then flows again, and it never extends the drain.

@@ -259,9 +259,6 @@ Three sign-off items are open in `signoff/pending`, all tool rows: `knitting_smm
 - No bench run holds `apb_psel` high from one APB access into the next with no idle cycle: every
   run drops it for at least one `pclk` cycle. What the bridge does then is read from the RTL
   (doc/integration.rst), not covered by the locked bench.
-- The interface specification gives fixed `pclk` cycle counts for register accesses (6 for a
-  flip-flop register, 7 for a context-table word); the counts vary by a cycle with the phase of
-  the two clocks and with whether `apb_psel` stays high, and the bench checks only a bound of 16.
 - Hold buffers: 3,616 in A0 (run a0-route-8; scan shift 1,452, port registers 1,361, functional
   803), whose chains start at flip-flop outputs and at input ports, whose budgets start at the
   mean clock arrival with no minimum delay; the tree was left as it is. C0 sets a 5 ps margin
