@@ -70,7 +70,8 @@
       "+test=registers",
       "+test=areset",
       "+test=preset",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=bounds"
     ]
   },
   "spec": [

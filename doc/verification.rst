@@ -9,8 +9,8 @@ Testbench
 ---------
 
 ``make bench`` builds the testbench with Verilator and runs it once per run, each selected with ``+test=NAME``.
-A run passes when its log ends with ``BENCH PASS`` and contains no ``BENCH FAIL``. The eleven runs take about 6 s
-together.
+A run passes when its log ends with ``BENCH PASS`` and contains no ``BENCH FAIL``. The first eleven runs take about
+6 s together.
 
 The bench compares every address issued downstream, every local answer, every response and every register read
 with the reference model. Downstream memory returns read data that is a fixed function of the beat address, and
@@ -18,7 +18,9 @@ the write data leaving downstream is checked against the upstream W beats. Betwe
 completion of the sync that follows it, either the old or the new translation is accepted, and after the sync
 only the new one. Every APB access must complete within 16 ``pclk`` cycles, except a ``TLBI_CMD`` write and the
 first access after ``presetn``. After ``aresetn`` rises, the upstream readies must stay low for at least 256 cycles
-and be high by the 261st ``aclk`` edge.
+and be high by the 261st ``aclk`` edge. In every run the bench also counts the reads and writes outstanding
+downstream, which must never exceed 31 of each, and fails when ``m_axi_wvalid`` is high with no write waiting for
+data whose ``m_axi_awvalid`` has been driven.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +73,24 @@ and be high by the 261st ``aclk`` edge.
    * - ``random`` (``+seed=1``)
      - a random mix of the above. Addresses whose PA[47:44] is 0xE are answered downstream with SLVERR.
      - pass
+   * - ``bounds``
+     - five cases in turn, each also run alone with ``+case=1`` to ``+case=5``, and each after the first from a
+       fresh reset:
+
+       1. a local SLVERR answer to a read of ARID 9 (context in fault mode, unmatched stream, or a fault in a
+          terminating context), then one to three cycles later a bypassed read of ARID 9 whose single beat the
+          fabric cuts into a 256-beat burst of ARID 0. The answer must come first.
+       2. 12, 16, 24 and 32 contexts, each with its own VMID, missing at once in one TLB set with walk reads
+          answered after 10 cycles. Every read must issue within 3,000 cycles.
+       3. a slave that raises ``m_axi_awready`` only while ``m_axi_wvalid`` is high, with one write and then six
+          writes of one to eight beats in a row. Every write must complete.
+       4. hits offered while 27 reads, and then 27 writes, are outstanding with their responses withheld. Each
+          accepted hit must drive its valid in cycle 5 or 6, so the block must stop accepting at 31.
+       5. hits streamed on AR and AW through an invalidation and sync of another VMID, and through 20 cycles of
+          low ``m_axi_arready`` and ``m_axi_awready``. Hits accepted while the sync is pending, or from just before
+          the readies fall until 20 cycles after they return, must issue within 200 cycles, and every other hit in
+          cycle 5 or 6.
+     - fails on the RTL of commit 0b406d7
 
 The bench prints these figures:
 
