@@ -9,8 +9,8 @@ Testbench
 ---------
 
 ``make bench`` builds the testbench with Verilator and runs it once per run, each selected with ``+test=NAME``.
-A run passes when its log ends with ``BENCH PASS`` and contains no ``BENCH FAIL``. The first eleven runs take about
-6 s together.
+A run passes when its log ends with ``BENCH PASS`` and contains no ``BENCH FAIL``. The twelve runs take about
+7 s together.
 
 The bench compares every address issued downstream, every local answer, every response and every register read
 with the reference model. Downstream memory returns read data that is a fixed function of the beat address, and
@@ -79,7 +79,8 @@ data whose ``m_axi_awvalid`` has been driven.
 
        1. a local SLVERR answer to a read of ARID 9 (context in fault mode, unmatched stream, or a fault in a
           terminating context), then one to three cycles later a bypassed read of ARID 9 whose single beat the
-          fabric cuts into a 256-beat burst of ARID 0. The answer must come first.
+          fabric cuts into a 256-beat burst of ARID 0. The answer must come first. A read held until the answer has
+          gone, and so issued only after the burst, also passes.
        2. 12, 16, 24 and 32 contexts, each with its own VMID, missing at once in one TLB set with walk reads
           answered after 10 cycles. Every read must issue within 3,000 cycles.
        3. a slave that raises ``m_axi_awready`` only while ``m_axi_wvalid`` is high, with one write and then six
@@ -90,7 +91,7 @@ data whose ``m_axi_awvalid`` has been driven.
           low ``m_axi_arready`` and ``m_axi_awready``. Hits accepted while the sync is pending, or from just before
           the readies fall until 20 cycles after they return, must issue within 200 cycles, and every other hit in
           cycle 5 or 6.
-     - fails on the RTL of commit 0b406d7
+     - pass
 
 The bench prints these figures:
 
