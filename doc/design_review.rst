@@ -114,7 +114,7 @@ result yet.
      - A finished walk fills the TLB at once and frees its engine, never waiting for a ticket. The head replays
        from the TLB when it is the oldest of its ARID or the held write. It is not carried with the walked
        translation, so a head whose entry was evicted first walks again.
-     - ``make model-hang`` finds the hang (trace of 15 rules), ``messages.m``, ``order``
+     - ``make model-hang`` finds the hang (trace of 12 rules), ``messages.m``, ``order``
    * - DR-13
      - A walk engine keeps a finished walk's translation for its head. An invalidation and sync complete while it
        waits, and the head then issues with the old translation after software has changed the table.

@@ -181,9 +181,13 @@ or on a run longer than 300 s. The message model treats each unit as a state mac
 message that a state does not expect is an error. The pipeline model steps stages M to S3 one ``aclk`` cycle at a
 time with the context state, queue rows, reservations, the replay prefetch buffer, tickets and the held write.
 Both check ownership, order per ID and per context, that nothing issues with a translation older than the last
-completed sync, and that all traffic can drain.
+completed sync, and that all traffic can drain. The message model also checks that what reaches the upstream R and
+B channels keeps arrival order per ID, with local read answers waiting in the answer buffer while downstream
+responses of any ID pass them. The pipeline model checks that a head holding the oldest ticket of its ARID hits at
+its first lookup after its own fill, which the fence of rule 7 gives.
 
-Times are wall-clock seconds on four threads and vary with the load of the machine.
+Times are wall-clock seconds and vary with the load of the machine. The last three runs change one rule back to
+an earlier form and pass only when the fault is found.
 
 .. list-table::
    :header-rows: 1
@@ -197,28 +201,38 @@ Times are wall-clock seconds on four threads and vary with the load of the machi
    * - messages
      - 2
      - no error
-     - 2,560,198
-     - 114
+     - 3,330,870
+     - 155
    * - messages
      - 1
      - no error
-     - 2,168,703
-     - 68
+     - 2,870,827
+     - 103
    * - pipeline
      - 2
      - no error
-     - 4,549,514
-     - 142
+     - 4,626,895
+     - 164
    * - pipeline
      - 1
      - no error
-     - 3,097,542
-     - 77
+     - 2,892,925
+     - 83
    * - messages with the finished walk held (``make model-hang``)
      - 1
-     - hang found, trace of 15 rules
-     - 52,371
+     - hang found, trace of 12 rules
+     - 60,983
      - 3
+   * - messages with reads passing a waiting answer (``make model-r-order``)
+     - 2
+     - R order broken, trace of 11 rules
+     - 179,826
+     - 8
+   * - pipeline with unfenced fills (``make model-rewalk``)
+     - 2
+     - head walks again, trace of 13 rules
+     - 502,007
+     - 16
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -276,6 +290,14 @@ column gives the rule and the testbench run whose cases include the sequence.
    * - a younger write in S1 or S2 is not squashed
      - A write is held at S3 on a miss while the next write, one cycle behind, hits and issues first.
      - 2, ``workload`` and ``faults``
+   * - a local read answer's ticket frees its ARID when the answer enters the answer buffer
+     - An unmatched read with ARID 0 is answered into the answer buffer. Context 0's later read with ARID 0
+       walks, replays and issues, and its downstream response enters R before the waiting answer.
+     - 9, no bench run, because the bench's downstream model never interleaves bursts
+   * - a fill may evict an entry whose head has not looked it up since its fill
+     - Contexts 0 and 1 miss on one TLB set. Context 0's fill is followed by context 1's, which evicts it, and
+       context 0's head, holding the oldest ticket, misses and walks again.
+     - 7, no bench run with many contexts missing one set
 
 Choices and limits
 ~~~~~~~~~~~~~~~~~~
@@ -285,9 +307,14 @@ and the RTL stops new lookups until that set has drained. The room check counts 
 S2 and S3, and the RTL also counts S1. Terminate answers the entries queued at the command, and the RTL answers
 every transaction that passed S1 up to and including the command cycle. Per-context order is S3 order.
 
-The models check no fairness or bounded progress, so the repeated walks of rule 7 are not bounded by them.
-Addresses are reduced to one page per context, so TLB sets, walk-cache rows and invalidation by VMID or page are
-not modelled. Writes use one AWID. The message model runs three transactions, because four ran past the five
-minute limit. The pipeline model has no invalidation, sync, unmatched streams or downstream responses. Neither
-model covers the ready forecast, cycle latency, data beats beyond one, the APB crossing or resets, which the
-testbench covers.
+Neither model can show a livelock, because Rumur's liveness check asks only that a drained state stays reachable
+and the victim of a fill is a free choice. The bound of rule 7 rests on the pipeline model's assertion on the
+first lookup after a fill, and the number of walks is not counted. The pipeline model does not hold reads behind a
+waiting local answer, because adding it raised the states from 4.6 to 7.7 million. With that rule, a head holding
+the oldest ticket can be blocked at its first lookup after its fill by an answer of its ARID, the fence is
+released, and a later fill can evict its entry, so the bound counts from the time when no such answer waits.
+Addresses are reduced to one page per context, both in one TLB set, so walk-cache rows and invalidation by VMID or
+page are not modelled. Writes use one AWID. The message model runs three transactions, because four ran past the
+five minute limit. The pipeline model has no invalidation, sync, unmatched streams or downstream responses.
+Neither model covers the ready forecast, cycle latency, data beats beyond one, the APB crossing or resets, which
+the testbench covers.

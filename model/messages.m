@@ -4,12 +4,16 @@ const
   DEPTH: 2;
   ENGINES: 2;
   TRANSACTIONS: 3;
+  ANSWERS: 2;
 
   -- true brings back the engine that waits with its finished walk for the head's ticket
   HOLD_FINISHED_WALK: false;
 
   -- false lets sync complete on sweep end and marked walks alone
   SYNC_WAITS_FOR_DRAIN: true;
+
+  -- true lets a read issue while a local answer of its ARID waits at the R port
+  READ_PASSES_ANSWER: false;
 
 type
   Context: 0..CONTEXTS-1;
@@ -21,9 +25,11 @@ type
   Slot: 0..DEPTH-1;
   Fill: 0..DEPTH;
   Version: 0..1;
+  Answer: 0..ANSWERS-1;
+  Answers: 0..ANSWERS;
 
   Direction: enum { read, write };
-  Place: enum { at_port, in_queue, in_answer, downstream, finished };
+  Place: enum { at_port, in_queue, in_answer, at_r_port, downstream, finished };
   ContextState: enum { normal, holding, stalled };
   WalkState: enum { no_walk, wanted, running };
   EngineState: enum { idle, walking, reporting };
@@ -78,6 +84,10 @@ var
   write_held: boolean;
   answer_slot: Tid;
   answer_busy: boolean;
+
+  -- local read answers wait here until R is between bursts
+  r_buffer: array [Answer] of Tid;
+  r_buffered: Answers;
 
   ctx: array [Context] of ContextRecord;
   engine: array [Engine] of EngineRecord;
@@ -181,11 +191,33 @@ begin
   txn[t].place := downstream;
 end;
 
+-- order check on the upstream R and B channels
 procedure retire(t: Tid);
 begin
+  assert txn[t].order = responded[txn[t].direction][txn[t].id] "upstream response order broken";
   responded[txn[t].direction][txn[t].id] := responded[txn[t].direction][txn[t].id] + 1;
   undefine txn[t];
   txn[t].place := finished;
+end;
+
+function outstanding(d: Direction; i: Id): boolean;
+begin
+  for u: Tid do
+    if txn[u].place = downstream & txn[u].direction = d & txn[u].id = i then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function answer_waiting(i: Id): boolean;
+begin
+  for k: Answer do
+    if k < r_buffered & txn[r_buffer[k]].id = i then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 -- a local answer waits for its ticket and for older responses of its ID
@@ -193,22 +225,31 @@ function may_answer(t: Tid): boolean;
 begin
   if txn[t].direction = read then
     return txn[t].ticket = ticket_oldest[txn[t].id]
-         & responded[read][txn[t].id] = txn[t].order;
+         & !outstanding(read, txn[t].id)
+         & r_buffered < ANSWERS;
   else
     return write_held & held_write = t & txn[t].data
          & responded[write][txn[t].id] = txn[t].order;
   end;
 end;
 
+-- a read answer retires its ticket here and enters R later
 procedure answer(t: Tid);
 begin
   serve(t);
-  retire(t);
+  if txn[t].direction = read then
+    r_buffer[r_buffered] := t;
+    r_buffered := r_buffered + 1;
+    txn[t].place := at_r_port;
+  else
+    retire(t);
+  end;
 end;
 
 function read_may_issue(t: Tid): boolean;
 begin
-  return txn[t].ticket = ticket_oldest[txn[t].id];
+  return txn[t].ticket = ticket_oldest[txn[t].id]
+       & (READ_PASSES_ANSWER | !answer_waiting(txn[t].id));
 end;
 
 function walking_engines(c: Context): 0..ENGINES;
@@ -275,6 +316,8 @@ startstate "reset"
   write_held := false;
   undefine answer_slot;
   answer_busy := false;
+  undefine r_buffer;
+  r_buffered := 0;
   undefine ctx;
   for c: Context do
     ctx[c].state := normal;
@@ -377,7 +420,9 @@ begin
     hit := tlb_valid[c];
     if ctx[c].state = normal
      & hit
-     & (d = write | ticket_next[txn[t].id] = ticket_oldest[txn[t].id]) then
+     & (d = write
+        | (ticket_next[txn[t].id] = ticket_oldest[txn[t].id]
+           & (READ_PASSES_ANSWER | !answer_waiting(txn[t].id)))) then
       txn[t].context_order := context_arrived[c];
       context_arrived[c] := context_arrived[c] + 1;
       issue(t, tlb_version[c]);
@@ -555,6 +600,22 @@ begin
   answer(t);
 end;
 
+-- R takes the oldest local answer between bursts, and the fabric may return any
+-- number of downstream bursts before that
+rule "answer enters R"
+  r_buffered > 0
+==>
+var t: Tid;
+begin
+  t := r_buffer[0];
+  for k: Answer do
+    if k < r_buffered - 1 then r_buffer[k] := r_buffer[k + 1]; end;
+  end;
+  undefine r_buffer[r_buffered - 1];
+  r_buffered := r_buffered - 1;
+  retire(t);
+end;
+
 -- write data follows AW order: forwarded after issue, dropped for a local answer
 
 ruleset t: Tid do
@@ -570,14 +631,18 @@ begin
   data_next := data_next + 1;
 end;
 
--- downstream responds in order per ID and direction
+-- downstream responds in issue order per ID and direction
 
 rule "downstream response"
   txn[t].place = downstream
-  & txn[t].order = responded[txn[t].direction][txn[t].id]
   & (txn[t].direction = read | txn[t].data)
+  & !(exists u: Tid do
+        txn[u].place = downstream & txn[u].direction = txn[t].direction
+        & txn[u].id = txn[t].id & txn[u].order < txn[t].order
+      end)
 ==>
 begin
+  cover txn[t].direction = read & r_buffered > 0 "downstream read response passes an answer at the R port";
   retire(t);
 end;
 end;
@@ -707,6 +772,7 @@ invariant "every transaction in exactly one place"
     ((txn[t].place = at_port) =
        ((ar_busy & ar_slot = t) | (aw_busy & aw_slot = t)))
     & ((txn[t].place = in_answer) = (answer_busy & answer_slot = t))
+    & ((txn[t].place = at_r_port) = (exists k: Answer do k < r_buffered & r_buffer[k] = t end))
     & ((txn[t].place = in_queue) =
        (txn[t].stream < CONTEXTS
         & exists s: Slot do s < ctx[txn[t].stream].count & ctx[txn[t].stream].queue[s] = t end))
@@ -731,6 +797,13 @@ cover "head blocked by another context's ticket"
     & txn[head(c)].direction = read & !txn[head(c)].slverr & tlb_valid[c] & !read_may_issue(head(c))
   end;
 cover "context stalled" ctx[0].state = stalled;
+cover "answer buffer full" r_buffered = ANSWERS;
+cover "read waits for an answer of its ARID at the R port"
+  READ_PASSES_ANSWER | HOLD_FINISHED_WALK | exists c: Context do
+    ctx[c].state = holding & ctx[c].count > 0 & ctx[c].walk = no_walk
+    & txn[head(c)].direction = read & !txn[head(c)].slverr & tlb_valid[c]
+    & txn[head(c)].ticket = ticket_oldest[txn[head(c)].id] & answer_waiting(txn[head(c)].id)
+  end;
 cover "terminated entry answered behind a stalled read" ctx[1].count > 0 & txn[head(1)].slverr;
 
 -- liveness, with software resuming or terminating a stalled context eventually

@@ -6,6 +6,9 @@ const
   TRANSACTIONS: 4;
   BUFFER: 2;
 
+  -- true lets a fill evict an entry whose head has not looked it up since its own fill
+  FILL_UNFENCED: false;
+
 type
   Context: 0..CONTEXTS-1;
   Id: 0..IDS-1;
@@ -85,6 +88,9 @@ var
   ctx: array [Context] of ContextRecord;
   tlb_valid: array [Context] of boolean;
 
+  -- both pages share one TLB set, so a fence on one context holds back the other's fill
+  fenced: array [Context] of boolean;
+
   engine: array [Engine] of EngineRecord;
 
   -- one bank holds both contexts, so they share its prefetch buffer
@@ -156,6 +162,12 @@ begin
     end;
   end;
   return true;
+end;
+
+function fill_ready(e: Engine): boolean;
+begin
+  return engine[e].state = finished
+       & (engine[e].fault | FILL_UNFENCED | !fenced[(engine[e].context + 1) % CONTEXTS]);
 end;
 
 procedure flush_bank(c: Context);
@@ -254,6 +266,7 @@ startstate "reset"
     ctx[c].launched := 0;
     ctx[c].fetched := 0;
     tlb_valid[c] := false;
+    fenced[c] := false;
     context_arrived[c] := 0;
     context_served[c] := 0;
   end;
@@ -355,7 +368,7 @@ end;
 
 ruleset g: Grant do
 rule "clock"
-  (g < 2 * ENGINES -> engine[g % ENGINES].state = finished)
+  (g < 2 * ENGINES -> fill_ready(g % ENGINES))
   & (g < 2 * ENGINES & g >= ENGINES -> engine[g % ENGINES].fault = false)
   & (g = 2 * ENGINES -> bank_busy & buffered > 0
                         & ctx[bank_owner].state = holding & ctx[bank_owner].walk = no_walk)
@@ -363,7 +376,7 @@ rule "clock"
   & (g = 2 * ENGINES + 2 -> !write_held & next_write() < TRANSACTIONS
                             & room(txn[next_write()].context))
   & (g = 2 * ENGINES + 3 ->
-       !(exists e: Engine do engine[e].state = finished end)
+       !(exists e: Engine do fill_ready(e) end)
        & !(bank_busy & buffered > 0
            & ctx[bank_owner].state = holding & ctx[bank_owner].walk = no_walk)
        & !(ar_valid & room(txn[ar_port].context))
@@ -412,7 +425,9 @@ begin
         txn[ctx[c].memory[ctx[c].first]].slverr := true;
       end;
     else
+      assert !fenced[c] "fill for a context that is still fenced";
       tlb_valid[c] := true;
+      fenced[c] := true;
       if g >= ENGINES then
         tlb_valid[(c + 1) % CONTEXTS] := false;
       end;
@@ -504,6 +519,14 @@ begin
       end;
     else
       assert ctx[c].count > 0 & ctx[c].memory[ctx[c].first] = t "replay is not the queue head";
+
+      -- first lookup of the head since its fill
+      if fenced[c] then
+        assert s3.hit | !may_issue(t) "filled head with the oldest ticket walks again";
+        cover !may_issue(t) "filled head blocked by its ticket";
+        fenced[c] := false;
+      end;
+
       if txn[t].slverr & may_issue(t) then
         pop(c);
         serve(t);
@@ -605,5 +628,7 @@ cover "both contexts holding" ctx[0].state != normal & ctx[1].state != normal;
 cover "a context stalled" exists c: Context do ctx[c].state = stalled end;
 cover "both engines walking" forall e: Engine do engine[e].state != idle end;
 cover "bank moved to the other context" bank_busy & bank_owner = 1 & ctx[0].state = holding;
+cover "fill waits for the other context's fence"
+  FILL_UNFENCED | exists e: Engine do engine[e].state = finished & !fill_ready(e) end;
 
 liveness "traffic drains" drained();

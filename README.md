@@ -301,7 +301,8 @@ more than half of the run.
 | command | result |
 |---|---|
 | `make bench` | every bench run on the RTL, with its figures |
-| `make model` | both Murphi models (about five minutes) |
+| `make model` | both Murphi models (about nine minutes) |
+| `make model-hang model-r-order model-rewalk` | a model with one earlier rule brought back, passing only when the checker finds its fault |
 | `make place` | synthesis to detailed placement under build/flow/ |
 | `make cts global-route route finish gds` | the back-end stages, each saving a database |
 | `make eco` | repair on extracted parasitics of the routed database; after any change every signal net is rerouted from its guides |
