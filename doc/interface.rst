@@ -613,8 +613,8 @@ outcome depends on which goes first, the order is stated as free, and either res
    * - a walk fills the TLB, and another fill or a sweep reaches that set before the head replays
      - Another fill into that set waits until the head has been looked up (up to four sets wait in this way), so
        the head hits unless a sweep removed the entry. A head that holds the oldest ticket of its ARID, or is the
-       held write, walks at most once more before it issues, unless an invalidation removes its entry. Order is
-       kept.
+       held write, walks at most once more before it issues, unless an invalidation removes its entry, once no
+       local answer of its ARID waits to enter R. Order is kept.
    * - resume or terminate while the context's queue replays, or before it has stalled
      - Ignored, because the context is not stalled.
    * - resume or terminate in the cycle a new arrival for the stalled context comes

@@ -287,8 +287,10 @@ hold the last free engine while the owner of the oldest ticket needed one, and e
 fence waits only for a lookup, which takes place whatever the head's ticket, so it cannot close such a cycle. It
 keeps each fill in the TLB until its head's next lookup, so that lookup hits unless a sweep removed the entry. A
 head that holds the oldest ticket of its ARID, or is the held write, therefore walks at most once more before it
-issues, unless an invalidation removes its entry. A head that is not yet the oldest may be evicted after its
-lookup and walk again when it replays.
+issues, unless an invalidation removes its entry, counted from the time no local answer of its ARID waits to enter
+R (rule 9): such an answer can block the fenced lookup, and no new answer of that ARID can join the buffer while the
+head holds the oldest ticket. A head that is not yet the oldest may be evicted after its lookup and walk again when
+it replays.
 
 Walks
 -----

@@ -314,11 +314,11 @@ column gives the rule and the testbench run whose cases include the sequence.
    * - a local read answer's ticket frees its ARID when the answer enters the answer buffer
      - An unmatched read with ARID 0 is answered into the answer buffer. Context 0's later read with ARID 0
        walks, replays and issues, and its downstream response enters R before the waiting answer.
-     - 9, no bench run, because the bench's downstream model never interleaves bursts
+     - 9, ``bounds`` case 1
    * - a fill may evict an entry whose head has not looked it up since its fill
      - Contexts 0 and 1 miss on one TLB set. Context 0's fill is followed by context 1's, which evicts it, and
        context 0's head, holding the oldest ticket, misses and walks again.
-     - 7, no bench run with many contexts missing one set
+     - 7, ``bounds`` case 2
 
 Choices and limits
 ~~~~~~~~~~~~~~~~~~
