@@ -56,6 +56,7 @@ signoff: views scan-shift scan-shift-fails clock-skew clock-skew-fails slvt-shar
 	signoff run $(B0_CONFIG) -j 4 --record --out $(BUILD)/signoff/knitting_smmu_b0; b0=$$?; \
 	test $$a0 -eq 0 -a $$b0 -eq 0
 
-# the block's views for the next level, for a0 and b0: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and SDC
-handoff: views views-b0
+# the block's views for the next level, for a0 and b0: GDS, abstract LEF, Liberty at both corners in func and in
+# shift, netlist, SPEF and the SDC of both modes
+handoff: views views-b0 views-scan-arcs views-scan-arcs-fails views-b0-scan-arcs
 	ls -l $(STAGE)/views $(B0_STAGE)/views

@@ -192,12 +192,44 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of the A0 and the B0 final databases under build/: the GDS, an abstract LEF
-with the occupied layers bloated, Liberty timing models at the slow and the fast corner, the final netlist, the
-extracted SPEF and the SDC. Each Liberty model is written in an OpenROAD session of its own, because with both
-corners loaded the fast model would get the slow clock-to-output delays. The clock ports have no driving cell
-while the models are written, so that it is not counted into every arc. The SRAM views are typical only and
-are derated by 10% at both corners, so every figure that passes through an SRAM (its access time, its setup
-and hold, its power and its share of the IR drop) is an estimate.
+with the occupied layers bloated, the final netlist, the extracted SPEF, and for each of the two modes Liberty
+timing models at the slow and the fast corner and an SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Liberty models, slow and fast
+     - SDC
+     - Used for
+   * - ``func``
+     - ``knitting_smmu_slow.lib``, ``knitting_smmu_fast.lib``
+     - ``knitting_smmu.sdc``
+     - functional timing at the stepping's ``aclk`` period, with ``scan_en`` at 0
+   * - ``shift``
+     - ``knitting_smmu_shift_slow.lib``, ``knitting_smmu_shift_fast.lib``
+     - ``knitting_smmu_shift.sdc``
+     - scan shift timing, with ``scan_en`` at 1 and both clocks at 10 ns
+
+Every model contains the one cell ``knitting_smmu`` with the same pins, and the chip loads the set of the mode
+that it times. The functional models carry no arc on ``scan_in`` or ``scan_out``, because ``scan_en`` is held at
+0 in that mode and the scan inputs are false paths. Scan shift must therefore be timed with the shift models, in
+which ``scan_in[k]`` has setup and hold and ``scan_out[k]`` a clock-to-output delay, each against the clock of
+chain k as listed under Scan. ``make views-scan-arcs`` and ``make views-b0-scan-arcs`` refuse a shift model that
+lacks one of these arcs at either corner, and ``make handoff`` runs both.
+
+OpenSTA stops the rising clock edge at an ICG cell whose SE pin is constant, which would leave every flip-flop
+behind a clock gate unclocked in shift mode. The shift models are therefore written with ``scan_en`` held at 1
+on the scan flip-flops and the scan-out gates only, and the clock gates pass the clock as they do in shift mode.
+The gates' SE pins give ``scan_en`` a setup and a hold arc against ``aclk`` in the shift models, which a case
+analysis on ``scan_en`` at the chip level turns off. The shift SDC keeps the case analysis on the ``scan_en`` port.
+
+Each Liberty model is written in an OpenROAD session of its own, because with both corners loaded the fast model
+would get the slow clock-to-output delays. The shift session of a corner reads the parasitics that the functional
+session of the same corner extracted. The clock ports have no driving cell while the models are written, so that
+it is not counted into every arc. The SRAM views are typical only and are derated by 10% at both corners, so
+every figure that passes through an SRAM (its access time, its setup and hold, its power and its share of the IR
+drop) is an estimate.
 
 Software
 --------

@@ -11,7 +11,7 @@ B0_ROUND := cd $(PROJECT) && STAGE_DIR=$(B0_STAGE) B0_START=$(B0_START) B0_SPEF=
 	B0_SDC=$(B0_STAGE)/constraints/func.sdc DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
 
 .PHONY: b0-sdc b0-config b0-round-1 b0-round-1-placed b0-finish b0-gds b0-touched b0-touched-placed \
-	b0-touched-fails slvt-share-b0 signoff-b0 views-b0
+	b0-touched-fails slvt-share-b0 signoff-b0 views-b0 views-b0-scan-arcs
 
 # the a0 constraints with the b0 period; a hunk that needs an offset or fuzz fails the rule
 B0_SDC := $(B0_STAGE)/constraints/func.sdc $(B0_STAGE)/constraints/shift.sdc
@@ -81,11 +81,18 @@ slvt-share-b0: $(B0_STAGE)/6_final.def
 signoff-b0: $(B0_STAGE)/6_final.odb $(B0_STAGE)/6_final.gds $(B0_SDC) b0-touched b0-touched-fails
 	signoff run $(B0_CONFIG) -j 4 --out $(BUILD)/signoff/knitting_smmu_b0
 
-# the b0 views, written against the b0 constraints, one corner a session
+# the b0 views, written against the b0 constraints, one corner and one mode a session
 views-b0: $(B0_STAGE)/6_final.odb $(B0_STAGE)/6_final.v $(B0_STAGE)/6_final.gds $(B0_SDC) flow/views.tcl
 	cd $(PROJECT) && CORNERS=slow STAGE_DIR=$(B0_STAGE) VIEWS_SDC=$(B0_STAGE)/constraints/func.sdc DONT_USE='$(DONT_USE)' \
 		openroad -no_init -exit -threads $(BACKEND_THREADS) -log $(B0_STAGE)/views_slow.log flow/views.tcl
 	cd $(PROJECT) && CORNERS=fast STAGE_DIR=$(B0_STAGE) VIEWS_SDC=$(B0_STAGE)/constraints/func.sdc DONT_USE='$(DONT_USE)' \
 		openroad -no_init -exit -threads $(BACKEND_THREADS) -log $(B0_STAGE)/views_fast.log flow/views.tcl
+	cd $(PROJECT) && CORNERS=slow VIEWS_MODE=shift STAGE_DIR=$(B0_STAGE) VIEWS_SDC=$(B0_STAGE)/constraints/shift.sdc \
+		DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS) -log $(B0_STAGE)/views_shift_slow.log flow/views.tcl
+	cd $(PROJECT) && CORNERS=fast VIEWS_MODE=shift STAGE_DIR=$(B0_STAGE) VIEWS_SDC=$(B0_STAGE)/constraints/shift.sdc \
+		DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS) -log $(B0_STAGE)/views_shift_fast.log flow/views.tcl
 	cp $(B0_STAGE)/6_final.v $(B0_STAGE)/views/knitting_smmu.v
 	cp $(B0_STAGE)/6_final.gds $(B0_STAGE)/views/knitting_smmu.gds
+
+views-b0-scan-arcs: views-b0
+	scripts/scan_arcs $(B0_STAGE)/views/knitting_smmu_shift_slow.lib $(B0_STAGE)/views/knitting_smmu_shift_fast.lib

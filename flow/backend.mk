@@ -6,7 +6,7 @@ GLOBAL_ROUTE_TCL ?= flow/global_route.tcl
 BACKEND := cd $(PROJECT) && $(STAGE_VALUES) SDC_DIR=$(SDC_DIR) STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
 
 .PHONY: cts global-route route router-markers eco eco-null finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed \
-	hold-correlation hold-buffers row-density row-density-final congestion-map
+	hold-correlation hold-buffers row-density row-density-final congestion-map views-scan-arcs views-scan-arcs-fails
 
 $(STAGE)/4_cts.odb: $(STAGE)/3_3_detail_place.odb $(CTS_TCL) flow/corners.tcl $(SDC_DIR)/func.sdc \
 		constraints/flow_scan.sdc $(HOLD_INPUTS)
@@ -115,14 +115,34 @@ $(FLOW_BUILD)/congestion_$(VARIANT).png: $(STAGE)/5_1_grt.odb flow/congestion_ma
 
 congestion-map: $(FLOW_BUILD)/congestion_$(VARIANT).png
 
-# hand-off views, one corner a session, since with both loaded the fast model gets slow delays
-views: $(STAGE)/6_final.odb $(STAGE)/6_final.v $(STAGE)/6_final.gds flow/views.tcl $(SDC_DIR)/func.sdc
+# hand-off views, one corner and one mode a session, since with both corners loaded the fast model gets slow
+# delays; the shift sessions read the parasitics that the functional session of their corner extracted
+views: $(STAGE)/6_final.odb $(STAGE)/6_final.v $(STAGE)/6_final.gds flow/views.tcl $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc
 	cd $(PROJECT) && CORNERS=slow STAGE_DIR=$(STAGE) VIEWS_SDC=$(SDC_DIR)/func.sdc DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS) \
 		-log $(STAGE)/views_slow.log flow/views.tcl
 	cd $(PROJECT) && CORNERS=fast STAGE_DIR=$(STAGE) VIEWS_SDC=$(SDC_DIR)/func.sdc DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS) \
 		-log $(STAGE)/views_fast.log flow/views.tcl
+	cd $(PROJECT) && CORNERS=slow VIEWS_MODE=shift STAGE_DIR=$(STAGE) VIEWS_SDC=$(SDC_DIR)/shift.sdc DONT_USE='$(DONT_USE)' \
+		openroad -no_init -exit -threads $(BACKEND_THREADS) -log $(STAGE)/views_shift_slow.log flow/views.tcl
+	cd $(PROJECT) && CORNERS=fast VIEWS_MODE=shift STAGE_DIR=$(STAGE) VIEWS_SDC=$(SDC_DIR)/shift.sdc DONT_USE='$(DONT_USE)' \
+		openroad -no_init -exit -threads $(BACKEND_THREADS) -log $(STAGE)/views_shift_fast.log flow/views.tcl
 	cp $(STAGE)/6_final.v $(STAGE)/views/knitting_smmu.v
 	cp $(STAGE)/6_final.gds $(STAGE)/views/knitting_smmu.gds
+
+# the shift models must time every scan port on its chain's clock at both corners
+views-scan-arcs: views
+	scripts/scan_arcs $(STAGE)/views/knitting_smmu_shift_slow.lib $(STAGE)/views/knitting_smmu_shift_fast.lib
+
+# the functional models, which time no scan port, and a shift model with a line it cannot read must be refused
+views-scan-arcs-fails: views
+	mkdir -p $(STAGE)/scan_arcs
+	! scripts/scan_arcs $(STAGE)/views/knitting_smmu_slow.lib $(STAGE)/views/knitting_smmu_fast.lib > $(STAGE)/scan_arcs/func.log
+	grep -F "knitting_smmu_slow.lib: scan_in[0] has no setup_rising arc related to aclk" $(STAGE)/scan_arcs/func.log
+	grep -F "knitting_smmu_fast.lib: scan_out[15] has no rising_edge arc related to pclk" $(STAGE)/scan_arcs/func.log
+	sed '0,/timing_type : setup_rising;/s//timing_type setup_rising/' $(STAGE)/views/knitting_smmu_shift_slow.lib \
+		> $(STAGE)/scan_arcs/unreadable.lib
+	! scripts/scan_arcs $(STAGE)/scan_arcs/unreadable.lib > $(STAGE)/scan_arcs/unreadable.log
+	grep -F "cannot read 'timing_type setup_rising'" $(STAGE)/scan_arcs/unreadable.log
 
 # trial repair of the globally routed database against the B0 period of 1.111 ns; writes no database
 $(STAGE)/b0_func.sdc: constraints/func.sdc

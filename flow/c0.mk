@@ -42,8 +42,8 @@ $(C0_STAGE)/5_4_swap.odb: $(C0_STAGE)/5_3_eco.odb eco/b0_swap.tcl flow/c0/swaps.
 
 C0_TARGETS := synth floorplan place signoff-early check-floorplan check-floorplan-fails check-floorplan-channel-fails \
 	slvt-share cts global-route \
-	route router-markers eco eco-null finish gds views scan-shift scan-shift-fails scan-shift-placed clock-skew \
-	clock-skew-cts clock-skew-fails slvt-share-final rtl-cosim rtl-cosim-fails hold-correlation hold-buffers row-density \
+	route router-markers eco eco-null finish gds views views-scan-arcs scan-shift scan-shift-fails scan-shift-placed \
+	clock-skew clock-skew-cts clock-skew-fails slvt-share-final rtl-cosim rtl-cosim-fails hold-correlation hold-buffers row-density \
 	row-density-final congestion-map
 .PHONY: c0-sdc c0-config signoff-c0 $(addprefix c0-,$(C0_TARGETS))
 

@@ -38,7 +38,7 @@ $(D0_SDC) &: eco/d0_sdc.patch constraints/func.sdc constraints/shift.sdc
 		|| { cat $(D0_BUILD)/sdc_patch.log; rm -rf $(D0_SDC_DIR); exit 1; }
 
 D0_TARGETS := synth floorplan place signoff-early check-floorplan check-floorplan-fails check-floorplan-channel-fails \
-	slvt-share cts global-route route router-markers eco eco-null finish gds views scan-shift scan-shift-fails \
+	slvt-share cts global-route route router-markers eco eco-null finish gds views views-scan-arcs scan-shift scan-shift-fails \
 	scan-shift-placed clock-skew clock-skew-cts clock-skew-fails slvt-share-final rtl-cosim rtl-cosim-fails \
 	hold-correlation hold-buffers row-density row-density-final congestion-map
 .PHONY: d0-sdc d0-config signoff-d0 d0-check-floorplan-pin-fails d0-clock-skew-port-fails $(addprefix d0-,$(D0_TARGETS))

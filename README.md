@@ -315,7 +315,7 @@ more than half of the run.
 | `make b0-finish b0-gds` | fill, netlist and GDS of the B0 database, by the A0 scripts |
 | `make b0-touched`, `make b0-touched-fails` | instances the B0 rounds touched against A0 (at most 3%), and a 4% resize refused |
 | `make signoff-b0` | signoff on the B0 database with signoff/knitting_smmu_b0.toml |
-| `make views`, `make views-b0`, `make handoff` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC of the A0 and B0 final databases |
+| `make views`, `make views-b0`, `make handoff` | GDS, abstract LEF, netlist and SPEF of the A0 and B0 final databases, with Liberty per corner and SDC for func and for shift; handoff also runs `make views-scan-arcs` (with its `-fails` case) and `make views-b0-scan-arcs`, which refuse a shift model without setup, hold and clock-to-output on every scan port |
 | `make signoff` | every A0 and B0 result to GDS, the own scripts beside their bad inputs, then `signoff run` for A0 and B0 (not C0) |
 | `make clock-skew`, `make clock-skew-fails` | SRAM clock pins against their flip-flops, and the script refusing a mis-clocked SRAM |
 | `make scan-shift`, `make scan-shift-fails` | a pattern through all 16 chains of the final netlist, and a cut chain refused |
