@@ -681,7 +681,7 @@ Verification
 
 This specification and a SystemVerilog reference model (``tb/smmu_ref_model.sv``) come before the RTL. The
 self-checking testbench (``tb/knitting_smmu_tb.sv``) is written from this specification and not from the RTL,
-and its twelve runs, among them the sustained ``workload`` run, take about 7 s together. Two Murphi
+and its twelve runs, among them the sustained ``workload`` run, take about 11 s together. Two Murphi
 models check rules 1 to 12 at two contexts, two ARIDs and a queue of two, and ``make model`` runs them with rumur
 outside CI. The runs, their figures, the model results, the counterexamples that shaped the rules and what the
 models leave out are given in the verification notes.

@@ -10,7 +10,7 @@ Testbench
 
 ``make bench`` builds the testbench with Verilator and runs it once per run, each selected with ``+test=NAME``.
 A run passes when its log ends with ``BENCH PASS`` and contains no ``BENCH FAIL``. The twelve runs take about
-7 s together.
+11 s together.
 
 The bench compares every address issued downstream, every local answer, every response and every register read
 with the reference model. Downstream memory returns read data that is a fixed function of the beat address, and
@@ -45,7 +45,7 @@ data whose ``m_axi_awvalid`` has been driven.
      - pass
    * - ``order``
      - shared ARIDs across contexts with unequal walk depths, mixed pages and IDs in one queue, local answers
-       between downstream responses, more heads waiting for tickets than walk engines, an arrival at each of 50
+       between downstream responses, more heads waiting for tickets than walk engines, an arrival at each of 90
        offsets around a terminate in every context
      - pass
    * - ``unmatched``
@@ -64,7 +64,8 @@ data whose ``m_axi_awvalid`` has been driven.
      - reset values, access rules, PSLVERR cases, byte strobes, TTBR staging, stream map changes
      - pass
    * - ``areset``
-     - ``aresetn`` alone in mid-traffic and during an APB access, and accesses in the first cycle after it ends
+     - ``aresetn`` alone in mid-traffic and during an APB access, accesses during it refused with PSLVERR, and
+       accesses in the first cycle after it ends
      - pass
    * - ``preset``
      - ``presetn`` alone at each phase of a register write and around table base writes, then read back, and an
