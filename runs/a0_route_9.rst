@@ -1,0 +1,45 @@
+a0-route-9: A0 from the mended RTL
+==================================
+
+The mended RTL of commit 5d1aae2 is built by the A0 flow of commit 3771639 (``make global-route``, then
+``make gds``, placement at eight threads, back-end stages at twelve), in a build folder started empty. The only
+flow change is that A0's core is held at 2,752 sites by 734 rows (flow/outline.mk). At 56% the floorplan had
+given a core of 149.09 x 198.99 um and moved every pin; held, the die is 152.928 x 202.500 um as before.
+
+.. code-block:: text
+
+    floorplan: cells 8091.9 um2, macros 8501.9 um2, core 148.61 x 198.18 um
+    floorplan: utilization 56.3% of the core
+    row density: cells 8989 um2 over 18321 um2 of rows between the keep-outs (core 29451 um2): 49.1%
+    cts: 2 cells from setup repair, 2772 hold buffers
+    route: 429 cells added by repair
+    route: global route after repair, slow corner, setup     aclk   30.13
+    route: global route after repair, fast corner, hold      aclk    9.64
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Run a0-route-8 (RTL of commit 8c44435)
+   * - detailed placement
+     - +46.1
+     - not timed
+     -
+   * - global route after repair
+     - +30.1
+     - +9.6
+     - +35.0 / +6.2
+   * - extraction of the detailed route, before the repair stage
+     - +27.5
+     - -2.3
+     -
+
+Global route left no overflow; the congestion map (runs/a0_route_9_congestion.png) has its densest gcells at
+the corners of the stall-queue macros in the south band, 18 gcells at 100% and 127 from 85%. Detailed route went
+21,675, 2,906, 1,981, 26 and 0 markers in five passes, in 1 h 37 min with the bench and signoff's function checks
+running beside it, and a peak of 24.7 GB.
+
+Not yet run when this record was written: the repair stage's result, fill, GDS, the hand-off views, the own
+scripts and signoff on the final database, and the B0 round on it.

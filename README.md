@@ -13,17 +13,27 @@ in ASAP7 as one flat level, `knitting_smmu`, with 12 SRAM macros, for 865 MHz (A
 afresh at 900 MHz on a die about 8% smaller. D0 is a faster speed grade: the same RTL at 950 MHz on
 A0's die and pins, released as 1.2 with two checks under tool rows, not signed off.
 
-![final B0 database, run b0-round-1](runs/b0_round_1_final.png)
+The RTL was mended at commit 5d1aae2 for five functional defects, each shown by a case of the bench run
+`bounds` that fails on the earlier RTL and passes on the mended one (runs/bounds_1.rst): a local read answer
+overtaken by a later read of its ARID, reads never answered when more contexts miss one TLB set than it has ways,
+write data that waited for AWREADY, hits that waited with 27 to 30 transactions outstanding, and hits that issued
+in cycle 7 or 8 after a sync. The hand-off views now time the scan shift mode as well. A0 and B0 are rebuilt from
+the mended RTL on A0's outline and pins (run a0-route-9); **no configuration of the mended RTL is signed off
+yet**, and run a0-route-9's state is given under What is open. Every sign-off result below, for A0 and B0
+(release 1.0), C0 (release 1.1) and D0 (release 1.2), is of the RTL frozen at commit 8c44435, which carries the
+five defects. C0 and D0 are not rebuilt from the mended RTL.
+
+![final B0 database of the RTL of commit 8c44435, run b0-round-1](runs/b0_round_1_final.png)
 
 ![final C0 database, run c0-route-1](runs/c0_route_1_final.png)
 
-A0 (865 MHz, 1.156 ns) has **SIGNOFF PASS**: run a0-route-8 (flow of commit a103482) built the frozen
+On the RTL of commit 8c44435, A0 (865 MHz, 1.156 ns) had **SIGNOFF PASS**: run a0-route-8 (flow of commit a103482) built the frozen
 netlist to the final database and GDS, and `signoff run signoff/knitting_smmu.toml` on it gave
 SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels and faults not applicable), with setup
 +39.4 ps at SS and hold +6.1 ps at FF. The same flow rebuilt that database once more from the
 committed files on a new machine, with every stage figure repeated (runs/b0_round_1.rst).
 
-B0 (900 MHz, 1.111 ns) is reached by one timing ECO round on the routed A0 database: three Vt
+On the same RTL, B0 (900 MHz, 1.111 ns) was reached by one timing ECO round on the routed A0 database: three Vt
 swaps on the accept path of the lookup slot, with no cell added, moved or resized and no wire
 changed (run b0-round-1, round of commit 5249038, B0 configuration of commit 46628ff). B0 has
 **SIGNOFF PASS** too: `signoff run signoff/knitting_smmu_b0.toml` on the B0 final database gave SIGNOFF
@@ -103,8 +113,11 @@ names a D0 target.
 RTL freeze
 ----------
 
-The RTL and the netlist it gives are frozen at commit 8c44435. Later RTL changes need a reason
-from a report, a review finding or a failing test. Synthesis runs with the flow of commit
+The RTL is frozen at commit 5d1aae2, which mends the five defects of the RTL first frozen at commit
+8c44435 (runs/bounds_1.rst). Later RTL changes need a reason from a report, a review finding or a
+failing test. The mended netlist has 8,091.9 um2 of cells; the flow holds A0's core at 2,752 sites
+by 734 rows (flow/outline.mk), so the die, core and pins stay those below, at 56.3% utilization.
+What follows in this section is of the first freeze. Synthesis runs with the flow of commit
 9883b7e. At 56% starting utilization the frozen netlist gives a die of 152.928 x 202.500 um
 (30,968 um2) around a core of 148.608 x 198.180 um (run a0-route-3). The plan asks for a B0
 trial on the detailed-routed A0 database before the freeze. The freeze was declared on the
@@ -204,6 +217,25 @@ What is closed
 
 What is open
 ------------
+
+- The mended RTL (commit 5d1aae2) is not yet signed off in any configuration. Run a0-route-9 builds A0 from it
+  with the flow of commit 3771639: placement met 1.156 ns by 46.1 ps at SS, the global route after repair by
+  30.1 ps (hold +9.6 ps at FF, no overflow, congestion map in runs/a0_route_9_congestion.png), and detailed route
+  converged to no marker in five passes (21,675, 2,906, 1,981, 26, 0); its extraction before the repair stage
+  gave +27.5 ps of setup at SS and -2.3 ps of hold at FF. The repair stage, fill, GDS, the hand-off views, the own
+  scripts, signoff and the B0 round on the new database follow (runs/a0_route_9.rst).
+- The new hand-off shift models were written only on a placed database with placement estimates, not yet on a
+  final database. That work showed that under `constraints/shift.sdc`, whose case analysis holds `scan_en` at 1
+  on the port, OpenSTA turns off the clock arc of every ICG cell, so the 1,916 scan inputs of the flip-flops
+  behind the 71 clock gates (and `scan_out[10]`, `scan_out[12]`) are unclocked in shift mode, and signoff's
+  shift-mode timing, which reads that file, does not time them. Their hold is timed in functional mode, where
+  the same clock tree and the same 8 ps hold uncertainty apply, and the flow repairs it there; the shift
+  constraints are not changed. The shift models hold `scan_en` on the other loads only and leave the gates'
+  enable free.
+- Signoff's mutants check on the mended RTL left mutants 26 and 98 alive (29 of 30, control 19 of 20, both
+  above the bars). The bench now catches hand-made copies of both; whether it catches signoff's own mutant 26,
+  which passed the `order` run where the hand-made copy fails, is not known until the check runs again
+  (runs/bounds_1.rst).
 
 Three sign-off items are open in `signoff/pending`, all tool rows: `knitting_smmu_c0:rtl`,
 `knitting_smmu_d0:rtl` and `knitting_smmu_d0:frozen`.
