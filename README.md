@@ -188,7 +188,10 @@ What is closed
   in runs a0-route-5 to a0-route-7; its tool row is removed, and `signoff/pending` is empty.
   `make rtl-cosim` still runs beside it (all 50 functional outputs and `drain_start` equal the
   RTL's in each of 400,000 cycles).
-- Coverage and mutants are in CI through signoff's function checks.
+- Coverage and mutants are in CI through signoff's function checks. On the mended RTL and its bench, CI on a
+  clean clone of commit 364dc16 caught 30 of 30 mutants and 20 of 20 in control logic, with 99.35% of lines and
+  99.02% of branches covered (runs/bounds_1.rst); the two survivors of the run before got the bench changes that
+  catch them.
 - C0 flow: `make c0-...` runs A0's stage scripts in build/c0 with C0's values (flow/c0.mk,
   flow/c0/*.mk); A0's stage inputs are unchanged by it (run a0-unchanged-1). C0's floorplan and
   global route were judged before detailed route (run c0-route-1: placement met 1.111 ns by
@@ -232,10 +235,6 @@ What is open
   the same clock tree and the same 8 ps hold uncertainty apply, and the flow repairs it there; the shift
   constraints are not changed. The shift models hold `scan_en` on the other loads only and leave the gates'
   enable free.
-- Signoff's mutants check on the mended RTL left mutants 26 and 98 alive (29 of 30, control 19 of 20, both
-  above the bars). The bench now catches hand-made copies of both; whether it catches signoff's own mutant 26,
-  which passed the `order` run where the hand-made copy fails, is not known until the check runs again
-  (runs/bounds_1.rst).
 
 Three sign-off items are open in `signoff/pending`, all tool rows: `knitting_smmu_c0:rtl`,
 `knitting_smmu_d0:rtl` and `knitting_smmu_d0:frozen`.
