@@ -41,5 +41,10 @@ the corners of the stall-queue macros in the south band, 18 gcells at 100% and 1
 21,675, 2,906, 1,981, 26 and 0 markers in five passes, in 1 h 37 min with the bench and signoff's function checks
 running beside it, and a peak of 24.7 GB.
 
-Not yet run when this record was written: the repair stage's result, fill, GDS, the hand-off views, the own
-scripts and signoff on the final database, and the B0 round on it.
+The repair stage on that extraction inserted 11 buffers on 9 nets with slew violations and 3 hold buffers (the
+worst hold endpoint was -2.3 ps at FF, ``u_master_port.read_count_q[130]``, and +5.1 ps after), and found no
+setup violation; 14 of 72,424 cells were added, resized or moved, and all 68,184 signal nets were rerouted from
+their guides: 21,745, 2,764, 1,758, 2, 2 and 0 markers in six passes, 1 h 40 min, peak 27.1 GB, no antenna
+violation. Fill and the GDS followed (``make gds`` exit 0 at 21:59, 3 h 25 min after the global route ended).
+
+.. image:: a0_route_9_final.png
