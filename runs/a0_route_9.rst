@@ -48,3 +48,33 @@ their guides: 21,745, 2,764, 1,758, 2, 2 and 0 markers in six passes, 1 h 40 min
 violation. Fill and the GDS followed (``make gds`` exit 0 at 21:59, 3 h 25 min after the global route ended).
 
 .. image:: a0_route_9_final.png
+
+Sign-off on the final database
+------------------------------
+
+``signoff run signoff/knitting_smmu.toml -j 8 --record`` (signoff 1.6d), begun at 22:02:
+
+.. code-block:: text
+
+    PASS  slack        48 of 48 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  lvs           7 of 7 items passed
+    PASS  drc           3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  clocks       13 of 16 items passed
+            fail port_skew/func/SS/aclk: 0.059338 ns (at most 0.0578), u_master_port.w_main_q[129]$_DFFE_PP_/CLK
+                 at 0.3439, mean 0.2845; 1 of 3046 port registers over
+
+The same register is over at TT (58.7 ps) and FF (59.4 ps). It is the latest of the port registers' arrivals,
+which spread over 267.2 to 343.9 ps at SS on the extraction of the hand-off views (``make clock-skew``); in run
+a0-route-8 they spread over 266.1 to 308.7 ps and the check passed. Every other check that had reported when
+this record was written passed: lock, size, placement, structure, design, grid, equiv, crossings, parasitics,
+corners, power, ir, routing, macros, exceptions, constrained, sdc, coverage and mutants.
+
+Own scripts on the final database (``make -k``, exit 0): scan shift through all 16 chains and the cut chain
+refused; SRAM clock pins -2.4 to +18.9 ps from their flip-flops at SS and the mis-clocked SRAM refused; SLVT 8.4%
+(5,598 of 66,725); the co-simulation against the RTL and its bad netlist refused; the shift models' scan arcs,
+32 of 32 ports timed on their chain's clock at both corners, with the functional models and a garbled file
+refused. Hold buffers 3,148 (scan shift 1,537, port registers 1,055, functional 556); row density 52.5%.
+
+Not run: the B0 round on this database, the views of B0, and any ECO for the late port register.

@@ -221,12 +221,23 @@ What is closed
 What is open
 ------------
 
-- The mended RTL (commit 5d1aae2) is not yet signed off in any configuration. Run a0-route-9 builds A0 from it
-  with the flow of commit 3771639: placement met 1.156 ns by 46.1 ps at SS, the global route after repair by
-  30.1 ps (hold +9.6 ps at FF, no overflow, congestion map in runs/a0_route_9_congestion.png), and detailed route
-  converged to no marker in five passes (21,675, 2,906, 1,981, 26, 0); its extraction before the repair stage
-  gave +27.5 ps of setup at SS and -2.3 ps of hold at FF. The repair stage, fill, GDS, the hand-off views, the own
-  scripts, signoff and the B0 round on the new database follow (runs/a0_route_9.rst).
+- The mended RTL (commit 5d1aae2) is not yet signed off in any configuration. Run a0-route-9 built A0 from it with
+  the flow of commit 3771639 to the final database and GDS: placement met 1.156 ns by 46.1 ps at SS, the global
+  route after repair by 30.1 ps (hold +9.6 ps at FF, no overflow, congestion map in
+  runs/a0_route_9_congestion.png), detailed route converged to no marker in five passes, and the repair stage
+  (11 slew buffers, 3 hold buffers) and its reroute of all 68,184 signal nets to none in six. `signoff run
+  signoff/knitting_smmu.toml -j 8 --record` on that database passed slack in func and shift at SS, TT and FF
+  (48 of 48), electrical, lvs, drc, routing, ir, power, equiv, gatesim, bench, coverage and mutants, and failed
+  clocks on one item: the port-register skew, where `u_master_port.w_main_q[129]` is clocked 59.3 ps after the
+  mean arrival at SS against signoff's 57.8 ps (1 of 3,046 port registers; 59.4 ps at FF). The own scripts pass
+  on the final database beside their bad inputs: scan shift through all 16 chains, SRAM clock pins -2.4 to
+  +18.9 ps from their flip-flops at SS, SLVT 8.4% (5,598 of 66,725), the co-simulation against the RTL, and the
+  shift models' scan arcs (32 of 32 ports at both corners). The port registers' arrivals spread over 267.2 to
+  343.9 ps at SS. Hold buffers: 3,148 (scan shift 1,537, port registers 1,055, functional 556); row density 52.5%
+  on the final database. The clock fix for that register (a scripted ECO on the routed database), the verdict of
+  the run's remaining checks, and the B0 round on the new database are the next steps; the record of B0's round
+  and signoff of the earlier RTL (eco/b0_round_1.tcl, eco/b0_swap.tcl at commit 5249038) stay in the tree, and
+  the same scripts serve the new round (runs/a0_route_9.rst).
 - The new hand-off shift models were written only on a placed database with placement estimates, not yet on a
   final database. That work showed that under `constraints/shift.sdc`, whose case analysis holds `scan_en` at 1
   on the port, OpenSTA turns off the clock arc of every ICG cell, so the 1,916 scan inputs of the flip-flops
