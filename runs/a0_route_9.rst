@@ -67,9 +67,41 @@ Sign-off on the final database
 
 The same register is over at TT (58.7 ps) and FF (59.4 ps). It is the latest of the port registers' arrivals,
 which spread over 267.2 to 343.9 ps at SS on the extraction of the hand-off views (``make clock-skew``); in run
-a0-route-8 they spread over 266.1 to 308.7 ps and the check passed. Every other check that had reported when
-this record was written passed: lock, size, placement, structure, design, grid, equiv, crossings, parasitics,
-corners, power, ir, routing, macros, exceptions, constrained, sdc, coverage and mutants.
+a0-route-8 they spread over 266.1 to 308.7 ps and the check passed. Every other check passed: lock, size,
+placement, structure, design, grid, equiv, crossings, parasitics, corners, power, ir, routing, macros,
+exceptions, constrained, sdc, coverage, mutants, rtl (7 of 7, 4,513 s) and goals. The verdict:
+
+.. code-block:: text
+
+    SIGNOFF FAIL knitting_smmu (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (report.json)
+     - Run a0-route-9
+     - Run a0-route-8 (RTL of commit 8c44435)
+   * - setup slack, SS
+     - +26.1 ps
+     - +39.4 ps
+   * - hold slack, worst (shift, FF)
+     - +5.0 ps
+     - +6.1 ps
+   * - power, TT, workload
+     - 79.1 mW
+     - 79.0 mW
+   * - IR drop, worse rail
+     - 2.05%
+     - 2.04%
+   * - port skew (signoff clocks)
+     - 59.4 ps, over 57.8
+     - within the bar
+   * - cell area
+     - 9,460.8 um2
+     -
+
+``--record`` rewrote A0's rows of runs/signoff.csv with these figures.
 
 Own scripts on the final database (``make -k``, exit 0): scan shift through all 16 chains and the cut chain
 refused; SRAM clock pins -2.4 to +18.9 ps from their flip-flops at SS and the mis-clocked SRAM refused; SLVT 8.4%

@@ -369,3 +369,23 @@ are estimated from placement. Area is the standard-cell area without macros.
      - 0 router markers after detailed route and after the repair stage's reroute (7 passes each); signoff drc, lvs and routing pass
      - 9,422 (signoff cell_area_um2)
      - release_1_2.rst
+   * - bounds-1
+     - 0b406d7 against 5d1aae2, bench of commits 2da945e and 364dc16
+     - bench run ``bounds`` (five cases) on the earlier and the mended RTL; signoff's function checks; CI on a clean clone of 364dc16
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+     - bounds_1.rst
+   * - a0-route-9
+     - 5d1aae2, flow of commit 3771639 (A0's core held at 2,752 sites by 734 rows)
+     - synthesis to GDS, own scripts and signoff on the final database: SIGNOFF FAIL (clocks, one port register 59.3 ps after the mean against 57.8)
+     - +0.030 at global route after repair, +0.028 extracted before the repair stage, +0.026 at signoff
+     - 0
+     - +0.010 fast at global route, -0.002 extracted before repair (3 hold buffers), +0.005 at signoff; 3,148 hold buffers
+     - 0
+     - 0 router markers after detailed route (5 passes) and after the repair stage's reroute (6 passes); signoff drc, lvs and routing pass
+     - 9,461 (signoff cell_area_um2)
+     - a0_route_9.rst

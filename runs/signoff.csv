@@ -1,26 +1,26 @@
 name,figure,value
-knitting_smmu,bench_cycles,13738
+knitting_smmu,bench_cycles,13871
 knitting_smmu,bench_hit_latency_cycles,6
 knitting_smmu,bench_hit_throughput_pct,100
-knitting_smmu,bench_hit_window_end_ns,9303.5
-knitting_smmu,bench_hit_window_start_ns,6529.1
-knitting_smmu,bench_miss_throughput_pct,10.5
+knitting_smmu,bench_hit_window_end_ns,9451.5
+knitting_smmu,bench_hit_window_start_ns,6677.1
+knitting_smmu,bench_miss_throughput_pct,7.8
 knitting_smmu,bench_preset_first_access_pclk_cycles,9
 knitting_smmu,bench_waiting_head_hit_throughput_pct,100
 knitting_smmu,bench_write_hit_throughput_pct,100
-knitting_smmu,cell_area_um2,9414.57
+knitting_smmu,cell_area_um2,9460.82
 knitting_smmu,core_area_um2,29451.1
 knitting_smmu,die_area_um2,30967.9
 knitting_smmu,excepted_endpoints,578
 knitting_smmu,exceptions,17
-knitting_smmu,hold_slack_ns,0.006129
+knitting_smmu,hold_slack_ns,0.005026
 knitting_smmu,max_delays_ns,1.156
 knitting_smmu,period_ns,1.156
-knitting_smmu,power_mw,79.0275
-knitting_smmu,setup_slack_ns,0.03941
-knitting_smmu,synth_cells,61942
-knitting_smmu,timed_endpoints,45558
-knitting_smmu,wire_length_um,547166
+knitting_smmu,power_mw,79.0536
+knitting_smmu,setup_slack_ns,0.026117
+knitting_smmu,synth_cells,62889
+knitting_smmu,timed_endpoints,45814
+knitting_smmu,wire_length_um,551420
 knitting_smmu_b0,bench_cycles,13738
 knitting_smmu_b0,bench_hit_latency_cycles,6
 knitting_smmu_b0,bench_hit_throughput_pct,100

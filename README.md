@@ -226,16 +226,18 @@ What is open
   route after repair by 30.1 ps (hold +9.6 ps at FF, no overflow, congestion map in
   runs/a0_route_9_congestion.png), detailed route converged to no marker in five passes, and the repair stage
   (11 slew buffers, 3 hold buffers) and its reroute of all 68,184 signal nets to none in six. `signoff run
-  signoff/knitting_smmu.toml -j 8 --record` on that database passed slack in func and shift at SS, TT and FF
-  (48 of 48), electrical, lvs, drc, routing, ir, power, equiv, gatesim, bench, coverage and mutants, and failed
-  clocks on one item: the port-register skew, where `u_master_port.w_main_q[129]` is clocked 59.3 ps after the
+  signoff/knitting_smmu.toml -j 8 --record` on that database gave **SIGNOFF FAIL**, 27 passed and clocks failed.
+  It passed slack in func and shift at SS, TT and FF (48 of 48; setup +26.1 ps at SS, hold +5.0 ps at FF), rtl,
+  electrical, lvs, drc, routing, ir (2.05%), power (79.1 mW), equiv, gatesim, bench, coverage, mutants and the die
+  goal (30,967.9 um2), and failed clocks on one item, the port-register skew, where `u_master_port.w_main_q[129]` is clocked 59.3 ps after the
   mean arrival at SS against signoff's 57.8 ps (1 of 3,046 port registers; 59.4 ps at FF). The own scripts pass
   on the final database beside their bad inputs: scan shift through all 16 chains, SRAM clock pins -2.4 to
   +18.9 ps from their flip-flops at SS, SLVT 8.4% (5,598 of 66,725), the co-simulation against the RTL, and the
   shift models' scan arcs (32 of 32 ports at both corners). The port registers' arrivals spread over 267.2 to
   343.9 ps at SS. Hold buffers: 3,148 (scan shift 1,537, port registers 1,055, functional 556); row density 52.5%
   on the final database. The clock fix for that register (a scripted ECO on the routed database), the verdict of
-  the run's remaining checks, and the B0 round on the new database are the next steps; the record of B0's round
+  and the B0 round on the new database are the next steps. runs/signoff.csv now holds this run's A0 figures
+  (written by `--record`), and still B0's of the earlier RTL; the record of B0's round
   and signoff of the earlier RTL (eco/b0_round_1.tcl, eco/b0_swap.tcl at commit 5249038) stay in the tree, and
   the same scripts serve the new round (runs/a0_route_9.rst).
 - The new hand-off shift models were written only on a placed database with placement estimates, not yet on a
