@@ -561,6 +561,12 @@ estimated on M5, and the trunks use a double-spacing rule. Insertion delay is pl
 mean arrival. Clock gates in the RTL are one per walk engine (enabled by reset, start or busy), one per stream map
 register word (64 in all) and one for the context control registers. ``pclk`` has its own small tree for the APB island.
 
+The tree builder can leave a leaf buffer far from its parent, and the wire to it keeps its delay at every corner,
+so its port registers arrive late, most of all at the fast corner. After the repair stage, every leaf buffer that
+clocks a port register more than 40 ps after the mean ``aclk`` arrival at the slow corner, and the two branch
+buffers above it, are swapped to SLVT on the routed database (flow/clock_swap.tcl). A Vt flavor has the same
+outline and pin shapes, so no wire moves, and B0's rounds start from that database.
+
 The trunks keep the default width, because the kit's width tables (18, 90 and 162 nm on M2 and M3, 24, 120 and
 216 nm on M4 and M5) have no double width. Detailed route leaves about 3,000 to 4,000 rect-only markers on M2
 to M5 either way (runs a0-route-3 and a0-route-4), so their cause is still open.

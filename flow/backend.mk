@@ -5,7 +5,7 @@ CTS_TCL ?= flow/cts.tcl
 GLOBAL_ROUTE_TCL ?= flow/global_route.tcl
 BACKEND := cd $(PROJECT) && $(STAGE_VALUES) SDC_DIR=$(SDC_DIR) STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
 
-.PHONY: cts global-route route router-markers eco eco-null finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed \
+.PHONY: cts global-route route router-markers eco eco-null clock-swap finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed \
 	hold-correlation hold-buffers row-density row-density-final congestion-map views-scan-arcs views-scan-arcs-fails
 
 $(STAGE)/4_cts.odb: $(STAGE)/3_3_detail_place.odb $(CTS_TCL) flow/corners.tcl $(SDC_DIR)/func.sdc \
@@ -41,8 +41,20 @@ $(STAGE)/5_3_null.odb: $(ECO_INPUTS)
 $(STAGE)/5_3_eco.spef: $(STAGE)/5_3_eco.odb flow/extract.tcl
 	$(call stage,export EXTRACT=5_3_eco && $(BACKEND) -log $(STAGE)/5_3_extract.log flow/extract.tcl)
 
-# fill starts from the repaired database, or from a configuration's own last round after it (FINISH_FROM)
-FINISH_FROM ?= 5_3_eco
+# Vt swaps on the clock tree's leaf buffers that drive late port registers, listed on the repaired database and
+# its extraction, then applied by B0's swap script, which keeps every wire (flow/clock_swap.tcl says why)
+$(STAGE)/5_4_clock_swaps.txt: $(STAGE)/5_3_eco.odb $(STAGE)/5_3_eco.spef flow/clock_swap.tcl scripts/clock_arrival.tcl \
+		flow/corners.tcl $(SDC_DIR)/func.sdc constraints/flow_scan.sdc
+	$(call stage,export CORNERS=slow CLOCK_SWAPS=$@ && $(BACKEND) -log $(STAGE)/5_4_clock_swaps.log flow/clock_swap.tcl)
+
+$(STAGE)/5_4_clock.odb: $(STAGE)/5_3_eco.odb $(STAGE)/5_4_clock_swaps.txt eco/b0_swap.tcl
+	$(call stage,cd $(PROJECT) && B0_START=$(STAGE)/5_3_eco.odb SWAPS=$(STAGE)/5_4_clock_swaps.txt SWAPPED=$@ \
+		STAGE_DIR=$(STAGE) openroad -no_init -exit -threads $(BACKEND_THREADS) -log $(STAGE)/5_4_clock.log eco/b0_swap.tcl)
+
+clock-swap: $(STAGE)/5_4_clock.odb
+
+# fill starts from the database after the clock swaps, or from a configuration's own last round (FINISH_FROM)
+FINISH_FROM ?= 5_4_clock
 $(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/$(FINISH_FROM).odb flow/finish.tcl
 	$(call stage,export FINISH_FROM=$(FINISH_FROM) && $(BACKEND) -log $(STAGE)/6_finish.log flow/finish.tcl)
 

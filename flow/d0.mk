@@ -14,7 +14,8 @@ D0_STAGE_VALUES := CORE_SITES=$(D0_CORE_SITES) CORE_ROWS=$(D0_CORE_ROWS) PLACE_D
 	HOLD_MARGIN=$(D0_HOLD_MARGIN)
 D0_FLOORPLAN_VALUES := CORE_SITES=$(D0_CORE_SITES) CORE_ROWS=$(D0_CORE_ROWS) MAX_DIE_AREA=30968
 
-# pins come from A0's final database, and the port registers' clock spread is held to 30 ps
+# pins come from A0's final database, and the port registers' clock spread is held to 30 ps; fill starts from
+# D0's repaired database, as D0 was released, without the clock swaps that A0 added later
 D0_MAKE := PINS_DEF=$(D0_PINS) PORT_SPREAD_PS=30 $(MAKE) --no-print-directory BUILD=$(D0_BUILD) D0_BUILD=$(D0_BUILD) \
 	CONFIG=$(D0_CONFIG) SDC_DIR=$(D0_SDC_DIR) FLOORPLAN_INPUTS=flow/d0/outline.mk PLACE_INPUTS=flow/d0/place.mk \
 	HOLD_INPUTS=flow/d0/hold.mk SYNTH_INPUTS=flow/d0/synth.tcl \
@@ -26,7 +27,7 @@ D0_MAKE := PINS_DEF=$(D0_PINS) PORT_SPREAD_PS=30 $(MAKE) --no-print-directory BU
 	"GLOBAL_ROUTE_TCL=flow/d0/global_route.tcl flow/global_route.tcl flow/d0/hold_setup_margin.tcl flow/d0/wide_nets.tcl \
 		flow/d0/split_net.tcl flow/d0/slvt_cap.tcl" \
 	"STAGE_VALUES=$(D0_STAGE_VALUES)" "FLOORPLAN_VALUES=$(D0_FLOORPLAN_VALUES)" \
-	"EARLY_OUT=--out $(BUILD)/signoff/knitting_smmu_d0_early"
+	"EARLY_OUT=--out $(BUILD)/signoff/knitting_smmu_d0_early" FINISH_FROM=5_3_eco
 
 # A0's constraints with the D0 period; a hunk that needs an offset or fuzz fails the rule
 $(D0_SDC) &: eco/d0_sdc.patch constraints/func.sdc constraints/shift.sdc

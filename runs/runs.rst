@@ -389,3 +389,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - 0 router markers after detailed route (5 passes) and after the repair stage's reroute (6 passes); signoff drc, lvs and routing pass
      - 9,461 (signoff cell_area_um2)
      - a0_route_9.rst
+   * - a0-clock-1
+     - 5d1aae2, repaired database of a0-route-9; flow of the commit that adds flow/clock_swap.tcl
+     - Vt swaps of ten clock buffers above the late port registers (no wire moved), fill, GDS, own scripts and signoff on the final database: SIGNOFF PASS (port skew 52.3 ps at FF against 57.8)
+     - +0.026 at signoff
+     - 0
+     - +0.004 at signoff (shift, FF); 3,148 hold buffers
+     - 0
+     - the routed nets of a0-route-9; signoff drc, lvs and routing pass
+     - 9,461 (signoff cell_area_um2)
+     - a0_clock_1.rst

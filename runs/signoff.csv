@@ -13,10 +13,10 @@ knitting_smmu,core_area_um2,29451.1
 knitting_smmu,die_area_um2,30967.9
 knitting_smmu,excepted_endpoints,578
 knitting_smmu,exceptions,17
-knitting_smmu,hold_slack_ns,0.005026
+knitting_smmu,hold_slack_ns,0.004248
 knitting_smmu,max_delays_ns,1.156
 knitting_smmu,period_ns,1.156
-knitting_smmu,power_mw,79.0536
+knitting_smmu,power_mw,79.1066
 knitting_smmu,setup_slack_ns,0.026117
 knitting_smmu,synth_cells,62889
 knitting_smmu,timed_endpoints,45814
