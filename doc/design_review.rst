@@ -140,9 +140,10 @@ result yet.
        the 3% instance and 28% SLVT limits before A0 is frozen.
      - eco/b0_trial.tcl (``make b0-trial``). On the global-route parasitics of run a0-route-2 it met 1.111 ns by
        changing 28 of 71,761 cells (22 Vt swaps), and on the detailed-routed database of run a0-route-5 with
-       extracted parasitics by changing 106 of 71,242 cells (0.15%). Closed by run b0-round-1: one round of
-       three Vt swaps on the A0 final database (3 of 72,306 instances, SLVT 7.5%) gave SIGNOFF PASS for
-       ``knitting_smmu_b0`` at 1.111 ns, setup +12.2 ps at SS
+       extracted parasitics by changing 106 of 71,242 cells (0.15%). Closed by run b0-round-2 on the RTL of
+       commit 5d1aae2: one round of 15 Vt swaps on the routed A0 database (15 of 72,424 instances, SLVT 8.4%)
+       gave SIGNOFF PASS for ``knitting_smmu_b0`` at 1.111 ns, setup +11.8 ps at SS (on the RTL of commit
+       8c44435, run b0-round-1: three Vt swaps, +12.2 ps)
    * - DR-16
      - A ``presetn`` pulse during a register write resets the request payload in the ``pclk`` half while the
        ``aclk`` half is still taking it, and the register receives a mix of zeros and the written value.

@@ -47,9 +47,9 @@ between APB accesses, because translation and interrupts do not need it.
 
 Each clock has its own tree inside the block, so the chip delivers it to one pin. The port budgets below count
 from the mean clock arrival at the port registers, which the chip's tree must take into account. The arrivals
-were measured by scripts/clock_skew.tcl on the final A0 database of run a0-route-8, with the extraction of its
-hand-off views. B0 keeps the A0 clock tree and every routed wire (run b0-round-1), so its arrivals are the same
-by construction; they were not measured on the B0 database.
+were measured by scripts/clock_skew.tcl on the final A0 database of run a0-clock-1, with the extraction of its
+hand-off views. B0 keeps the A0 clock tree and every routed wire (run b0-round-2), so its arrivals are the same
+by construction; they were not measured by this script on the B0 database.
 
 .. list-table::
    :header-rows: 1
@@ -63,31 +63,33 @@ by construction; they were not measured on the B0 database.
    * - ``aclk``
      - slow
      - 3,046
-     - 286.9 ps
-     - 266.1 to 308.7 ps
-     - 42.6 ps, unmet
+     - 288.2 ps
+     - 267.2 to 324.6 ps
+     - 57.4 ps, unmet
    * - ``aclk``
      - fast
      - 3,046
-     - 182.0 ps
-     - 164.8 to 206.2 ps
-     - 41.4 ps, unmet
+     - 183.2 ps
+     - 168.7 to 232.8 ps
+     - 64.1 ps, unmet
    * - ``pclk``
      - slow
      - 87
-     - 131.7 ps
-     - 130.4 to 133.6 ps
-     - 3.2 ps
+     - 135.0 ps
+     - 131.9 to 138.1 ps
+     - 6.2 ps
    * - ``pclk``
      - fast
      - 87
-     - 85.4 ps
-     - 84.1 to 86.8 ps
-     - 2.7 ps
+     - 87.8 ps
+     - 85.4 to 90.4 ps
+     - 5.0 ps
 
 The plan (Clocking) holds the skew between the port registers under 30 ps, because every port budget counts
-from their mean arrival. The ``aclk`` port registers miss that figure at both corners in run a0-route-8, with a
-spread of 42.6 ps at the slow corner and 41.4 ps at the fast corner against the plan's 30 ps. The miss is open.
+from their mean arrival. The ``aclk`` port registers miss that figure at both corners in run a0-clock-1. The
+latest are the master port's W registers, whose leaf buffers hang on a wire of about 160 um from their branch
+buffer; they arrive at most 52.3 ps after the mean arrival of all ``aclk`` flip-flops at the fast corner, which
+the sign-off's 5% bound (57.8 ps in A0, 55.6 ps in B0) admits. The miss of the plan's figure is open.
 scripts/clock_skew.tcl reports these arrivals but does not check them against the plan's figure.
 
 Port budgets
@@ -158,9 +160,9 @@ Power
 -----
 
 The static IR drop budget of 3% per rail is used entirely inside the block, from its M8 and M9 supply pins. The
-block's own drop is 2.04% on the worse rail (signoff ir, run a0-route-8). The chip grid must keep its own drop to
-those pins within the chip's separate allowance. Power at the typical corner is 79.0 mW on the bench's workload
-(signoff power, run a0-route-8), 59.1 mW of it in the SRAMs, whose figures are the locked estimates because their
+block's own drop is 2.05% on the worse rail (signoff ir, run a0-clock-1). The chip grid must keep its own drop to
+those pins within the chip's separate allowance. Power at the typical corner is 79.1 mW on the bench's workload
+(signoff power, run a0-clock-1), 59.1 mW of it in the SRAMs, whose figures are the locked estimates because their
 views are typical only.
 
 Scan
@@ -176,18 +178,18 @@ chains. In shift mode both clocks run at 10 ns, ``scan_en`` is 1 and every clock
    * - Chains
      - Clock
      - Flip-flops each
-   * - 0 and 7
+   * - 7 and 14
      - ``aclk``
-     - 696
-   * - 1 to 6, 8 to 14
+     - 702
+   * - 0 to 6, 8 to 13
      - ``aclk``
-     - 697
+     - 701
    * - 15
      - ``pclk``
      - 90
 
-The lengths were measured by scripts/scan_shift on the final netlist of run a0-route-8. The B0 final netlist
-shifts through the same chains (scripts/scan_shift, run b0-round-1).
+The lengths were measured by scripts/scan_shift on the final netlist of run a0-clock-1. The B0 final netlist
+shifts through the same chains (scripts/scan_shift, run b0-round-2).
 
 Hand-off views
 --------------

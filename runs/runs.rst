@@ -399,3 +399,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - the routed nets of a0-route-9; signoff drc, lvs and routing pass
      - 9,461 (signoff cell_area_um2)
      - a0_clock_1.rst
+   * - b0-round-2
+     - 5d1aae2, A0 database of a0-clock-1 after its clock swaps; round of commit 5249038
+     - B0 round 1 (15 Vt swaps, no route), fill, GDS, views and signoff on the B0 final database: SIGNOFF PASS
+     - -0.019 at 1.111 ns before the round, +0.012 after it and in signoff
+     - -0.025 before the round, 0 after
+     - +0.004 fast in signoff (shift); no hold buffer added
+     - 0
+     - the routed nets of a0-route-9; signoff drc, lvs and routing pass
+     - 9,461 (signoff cell_area_um2)
+     - b0_round_2.rst

@@ -21,28 +21,28 @@ knitting_smmu,setup_slack_ns,0.026117
 knitting_smmu,synth_cells,62889
 knitting_smmu,timed_endpoints,45814
 knitting_smmu,wire_length_um,551420
-knitting_smmu_b0,bench_cycles,13738
+knitting_smmu_b0,bench_cycles,13871
 knitting_smmu_b0,bench_hit_latency_cycles,6
 knitting_smmu_b0,bench_hit_throughput_pct,100
-knitting_smmu_b0,bench_hit_window_end_ns,9303.5
-knitting_smmu_b0,bench_hit_window_start_ns,6529.1
-knitting_smmu_b0,bench_miss_throughput_pct,10.5
+knitting_smmu_b0,bench_hit_window_end_ns,9451.5
+knitting_smmu_b0,bench_hit_window_start_ns,6677.1
+knitting_smmu_b0,bench_miss_throughput_pct,7.8
 knitting_smmu_b0,bench_preset_first_access_pclk_cycles,9
 knitting_smmu_b0,bench_waiting_head_hit_throughput_pct,100
 knitting_smmu_b0,bench_write_hit_throughput_pct,100
-knitting_smmu_b0,cell_area_um2,9414.57
+knitting_smmu_b0,cell_area_um2,9460.82
 knitting_smmu_b0,core_area_um2,29451.1
 knitting_smmu_b0,die_area_um2,30967.9
 knitting_smmu_b0,excepted_endpoints,578
 knitting_smmu_b0,exceptions,17
-knitting_smmu_b0,hold_slack_ns,0.006129
+knitting_smmu_b0,hold_slack_ns,0.004248
 knitting_smmu_b0,max_delays_ns,1.111
 knitting_smmu_b0,period_ns,1.111
-knitting_smmu_b0,power_mw,81.2706
-knitting_smmu_b0,setup_slack_ns,0.012213
-knitting_smmu_b0,synth_cells,61942
-knitting_smmu_b0,timed_endpoints,45558
-knitting_smmu_b0,wire_length_um,547166
+knitting_smmu_b0,power_mw,81.3526
+knitting_smmu_b0,setup_slack_ns,0.011787
+knitting_smmu_b0,synth_cells,62889
+knitting_smmu_b0,timed_endpoints,45814
+knitting_smmu_b0,wire_length_um,551420
 knitting_smmu_c0,bench_cycles,13738
 knitting_smmu_c0,bench_hit_latency_cycles,6
 knitting_smmu_c0,bench_hit_throughput_pct,100
