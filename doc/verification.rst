@@ -157,13 +157,13 @@ change about a thousand register-file bits behind them (``u_regs.cmd_context`` a
 covers instead. Synthesis keeps the RTL's state encodings (``-nofsm``), because the register bridge's state,
 recoded to one-hot, left 1,943 registers unmatched.
 
-Since run a0-route-6 the ``rtl`` check fails on ``u_regs.drain_start``. Its verdict is not stable. With the same
-database, netlist and RTL (equal digests) it passed once, with ``drain_start``, ``sync_state`` and ``sync_settle``
-unmatched and resting on the random cycles, and it fails in every later run, with them matched and
-``drain_start`` judged by a SAT witness in which ``u_regs.target``, which is listed under ``[[retimed]]`` and has
-no partner in the netlist, is free on each side. By the check's own rule, what a listed register feeds rests on
-the random cycles, so the failure is taken as the tool's and stays open in ``signoff/pending``. In its place
-``make rtl-cosim`` simulates the RTL and the final netlist side by side (Verilator, two-state, cell models built
+On A0 and B0 of the mended RTL the ``rtl`` check passes (runs a0-clock-1 and b0-round-2: 7,044 of 10,477
+registers' next states proved, 618 of 618 outputs, no difference in 64 random runs of 20,000 cycles). Its
+verdict has not always been stable: in runs a0-route-6 and a0-route-7 it failed on ``u_regs.drain_start`` with a
+database, netlist and RTL of equal digests on which it had passed once, judging ``drain_start`` by a SAT witness
+in which ``u_regs.target``, listed under ``[[retimed]]``, was free on each side. On C0's and D0's netlists of the
+RTL of commit 8c44435 it fails the same way, and those two items stay open in ``signoff/pending`` as tool rows.
+Beside the check, ``make rtl-cosim`` simulates the RTL and the final netlist side by side (Verilator, two-state, cell models built
 from the ASAP7 Liberty functions) for 400,000 ``aclk`` cycles from reset, with SYNC writes, TLBI commands,
 stalls, both resets and translation traffic whose drains wait on outstanding reads and writes, and compares
 ``drain_start`` and all 50 functional outputs in every cycle. It is one seed, not a proof. It sees
@@ -193,6 +193,10 @@ The project's own layout scripts each run beside a bad input that they must refu
    * - ``make slvt-share-final``
      - SLVT share of the placed standard cells, 28% at most
      - tests/cases/slvt_heavy.def
+   * - ``make views-scan-arcs``
+     - a setup and hold check on every ``scan_in`` and a clock-to-output arc on every ``scan_out``, on the chain's
+       clock, in the shift models of both corners
+     - the functional models, and a shift model with a line it cannot read (``make views-scan-arcs-fails``)
 
 Protocol models
 ---------------
