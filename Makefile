@@ -51,7 +51,7 @@ xprop-fails: $(XPROP_DIR)/xprop.vvp
 signoff: views scan-shift scan-shift-fails clock-skew clock-skew-fails slvt-share-final slvt-share-fails \
 		rtl-cosim rtl-cosim-fails \
 		xprop xprop-fails check-floorplan check-floorplan-fails check-constrained-fails \
-		views-b0 b0-touched b0-touched-fails slvt-share-b0
+		views-b0 b0-touched b0-touched-fails slvt-share-b0 scan-shift-b0
 	signoff run $(CONFIG) -j 4 --record; a0=$$?; \
 	signoff run $(B0_CONFIG) -j 4 --record --out $(BUILD)/signoff/knitting_smmu_b0; b0=$$?; \
 	test $$a0 -eq 0 -a $$b0 -eq 0

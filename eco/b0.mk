@@ -12,7 +12,7 @@ B0_ROUND := cd $(PROJECT) && STAGE_DIR=$(B0_STAGE) B0_START=$(B0_START) B0_SPEF=
 	B0_SDC=$(B0_STAGE)/constraints/func.sdc DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
 
 .PHONY: b0-sdc b0-config b0-round-1 b0-round-1-placed b0-finish b0-gds b0-touched b0-touched-placed \
-	b0-touched-fails slvt-share-b0 signoff-b0 views-b0 views-b0-scan-arcs
+	b0-touched-fails slvt-share-b0 scan-shift-b0 signoff-b0 views-b0 views-b0-scan-arcs
 
 # the a0 constraints with the b0 period; a hunk that needs an offset or fuzz fails the rule
 B0_SDC := $(B0_STAGE)/constraints/func.sdc $(B0_STAGE)/constraints/shift.sdc
@@ -74,6 +74,10 @@ b0-touched-fails: $(A0_DEF)
 	mkdir -p $(B0_STAGE)
 	python3 tests/cases/resize_four_percent.py $(A0_DEF) $(B0_STAGE)/resized.def
 	! scripts/eco_touched $(A0_DEF) $(B0_STAGE)/resized.def
+
+# shift through every chain of the b0 final netlist
+scan-shift-b0: $(B0_STAGE)/6_final.v
+	scripts/scan_shift $(B0_STAGE)/6_final.v $(B0_STAGE)/scan_shift
 
 # SLVT share of the last round's cells, against the specification's 28%
 slvt-share-b0: $(B0_STAGE)/6_final.def

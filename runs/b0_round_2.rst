@@ -53,8 +53,8 @@ the buffers ``place3990`` (BUFx10), ``place3995`` and ``place6601`` (BUFx5) and 
 ``make b0-touched-fails`` refuses the A0 layout with 2,897 instances resized (4.00%, limit 3%). The B0 shift
 models time 32 of 32 scan ports on their chain's clock at both corners (``make views-b0-scan-arcs``).
 
-scripts/scan_shift on the B0 final netlist (``scripts/scan_shift build/flow/walkers6/b0/6_final.v
-build/flow/walkers6/b0/scan_shift``, not a make target) shifts through all 16 chains, as on A0's.
+scripts/scan_shift on the B0 final netlist (``make scan-shift-b0``, a target added with this record and now
+part of ``make signoff``) shifts through all 16 chains, as on A0's.
 
 .. image:: b0_round_2_final.png
 

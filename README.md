@@ -246,6 +246,7 @@ more than half of the run.
 | `make signoff` | every A0 and B0 result to GDS, the own scripts beside their bad inputs, then `signoff run` for A0 and B0 (not C0) |
 | `make clock-skew`, `make clock-skew-fails` | SRAM clock pins against their flip-flops, and the script refusing a mis-clocked SRAM |
 | `make scan-shift`, `make scan-shift-fails` | a pattern through all 16 chains of the final netlist, and a cut chain refused |
+| `make scan-shift-b0` | the same shift through all 16 chains of the B0 final netlist |
 | `make scan-shift-placed` | shift a pattern through all 16 chains of the placed netlist |
 | `make rtl-cosim`, `make rtl-cosim-fails` | drain_start and the outputs of the final netlist against the RTL, and a netlist with that flip-flop's input tied low refused |
 | `make xprop` | four-state simulation: no control output unknown after reset |
