@@ -57,7 +57,11 @@ the latest came to +36.4 ps at SS and +49.5 ps at FF. Setup (+26.1 ps at SS) and
 extraction) did not move in either trial.
 
 The stage does not move the wires to the far leaves; a tree with those leaves nearer their parent, or a
-repeater on that wire, would need a new route and was not tried.
+repeater on that wire, would need a new route and was not tried. A later trial on 5_4_clock.odb with the next two
+branch buffers above (``clkbuf_3_2_0_aclk_regs``, ``clkbuf_2_1_0_aclk_regs``) swapped as well took the latest
+register from +49.5 to +47.2 ps after the port registers' mean at FF (that mean fell 0.6 ps) and from +36.4 to
++29.9 ps at SS, with setup at +26.0 ps; it is not in the flow, since each level up gains less at FF and moves
+more registers.
 
 Results on the final database
 -----------------------------
