@@ -111,10 +111,12 @@ result yet.
        owner of that ticket is a context still waiting for an engine to walk its miss. No engine frees and the
        block hangs.
      - serious
-     - A finished walk fills the TLB at once and frees its engine, never waiting for a ticket. The head replays
-       from the TLB when it is the oldest of its ARID or the held write. It is not carried with the walked
-       translation, so a head whose entry was evicted first walks again.
-     - ``make model-hang`` finds the hang (trace of 12 rules), ``messages.m``, ``order``
+     - A finished walk is taken into the completion register, round robin among the engines, and fills the TLB
+       without waiting for a ticket, which frees its engine. The head replays from the TLB when it is the oldest
+       of its ARID or the held write. It is not carried with the walked translation, so a head whose entry was
+       evicted first walks again.
+     - ``make model-hang`` finds the hang (trace of 12 rules), ``messages.m``, ``order``, ``bounds`` case 6
+       (twelve and sixteen contexts with three transactions each in one TLB set)
    * - DR-13
      - A walk engine keeps a finished walk's translation for its head. An invalidation and sync complete while it
        waits, and the head then issues with the old translation after software has changed the table.

@@ -242,13 +242,15 @@ check them. A transaction *leaves* the block when its address issues downstream 
    that misses or is blocked squashes the younger replays of its context in S1 and S2, and the queue's read
    pointer rewinds to it. When an arrival and a replay of one context meet in S1, the arrival joins the queue
    tail, whichever of them takes the slot.
-7. A walk engine never holds a finished walk. When its walk ends its completion is taken into the completion
-   register and the engine is free for the next walk. The fill first reads its TLB set, so a set never holds one
-   page twice, and otherwise replaces the way given by a rotating choice. A fill fences its set until the queue
-   head of its context has been looked up in S3, whatever the outcome, and a fill into a fenced set waits before
-   its set read. Up to four sets are fenced at once. A fill that waits while an invalidation covers it is dropped,
-   and its head is walked again. The head replays from the TLB and issues once it holds the oldest ticket of its
-   ARID, or is the held write. It is not carried to S3 with the walked translation.
+7. A walk engine holds a finished walk only until the completion register takes it, and is then free for the next
+   walk. The register takes finished walks one at a time, round robin from the engine after the last one taken, so
+   a finished walk waits for at most ``NUM_WALKERS`` - 1 others, whatever the other engines do. The fill first
+   reads its TLB set, so a set never holds one page twice, and otherwise replaces the way given by a rotating
+   choice. A fill fences its set until the queue head of its context has been looked up in S3, whatever the
+   outcome, and a fill into a fenced set waits before its set read. Up to four sets are fenced at once. A fill that
+   waits while an invalidation covers it is dropped, and its head is walked again. The head replays from the TLB
+   and issues once it holds the oldest ticket of its ARID, or is the held write. It is not carried to S3 with the
+   walked translation.
 8. A fault in a context set to stall leaves the transaction at its queue head and the context stalled. Resume walks
    the head again and the queue replays behind it. Terminate answers every transaction of the context that passed
    S1 up to and including the cycle in which the command is taken, in queue order, with SLVERR. Later arrivals

@@ -75,7 +75,7 @@ data whose ``m_axi_awvalid`` has been driven.
      - a random mix of the above. Addresses whose PA[47:44] is 0xE are answered downstream with SLVERR.
      - pass
    * - ``bounds``
-     - five cases in turn, each also run alone with ``+case=1`` to ``+case=5``, and each after the first from a
+     - six cases in turn, each also run alone with ``+case=1`` to ``+case=6``, and each after the first from a
        fresh reset:
 
        1. a local SLVERR answer to a read of ARID 9 (context in fault mode, unmatched stream, or a fault in a
@@ -92,6 +92,11 @@ data whose ``m_axi_awvalid`` has been driven.
           low ``m_axi_arready`` and ``m_axi_awready``. Hits accepted while the sync is pending, or from just before
           the readies fall until 20 cycles after they return, must issue within 200 cycles, and every other hit in
           cycle 5 or 6.
+       6. 12, then 16, contexts, each with its own VMID and three pages in one TLB set, with walk reads answered
+          after 10 cycles and downstream responses after 1 to 8. One transaction per context for page 0, then
+          page 1, then page 2, with IDs 0 to 2 shared across contexts and about one in three a write; for 12
+          contexts the order is one that left 27 of the 36 unanswered while the completion register took the
+          lowest finished engine first. Every transaction must be answered within 20,000 cycles.
      - pass
 
 The bench prints these figures:
@@ -324,6 +329,12 @@ column gives the rule and the testbench run whose cases include the sequence.
      - Contexts 0 and 1 miss on one TLB set. Context 0's fill is followed by context 1's, which evicts it, and
        context 0's head, holding the oldest ticket, misses and walks again.
      - 7, ``bounds`` case 2
+   * - the completion register takes the lowest finished engine first
+     - Heads that do not hold the oldest ticket of their ARID walk again and again in one TLB set, so a low
+       engine always has a finished walk when the register frees, and the finished walks of the heads that do
+       hold the oldest ticket are never taken.
+     - finished walks are taken round robin (rule 7), ``bounds`` case 6; the pipeline model's free choice among
+       finished engines cannot show it
 
 Choices and limits
 ~~~~~~~~~~~~~~~~~~

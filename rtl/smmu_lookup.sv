@@ -306,18 +306,25 @@ module smmu_lookup
   logic grant_completion;
   logic completion_load;
   logic [NUM_WALKERS-1:0] completion_pick;
+  logic [NUM_WALKERS-1:0] completion_priority_q;
+  logic [NUM_WALKERS-1:0] completion_masked;
+  logic [NUM_WALKERS-1:0] completion_candidates;
 
-  always_comb begin
-    completion_pick = '0;
-    for (int i = NUM_WALKERS - 1; i >= 0; i--) begin
-      if (walk_done_valid[i]) begin
-        completion_pick = '0;
-        completion_pick[i] = 1'b1;
-      end
-    end
-  end
+  // round robin from the engine after the last one taken, so a finished walk
+  // waits for at most NUM_WALKERS - 1 others, whatever the other engines do
+  assign completion_masked = walk_done_valid & completion_priority_q;
+  assign completion_candidates = (|completion_masked) ? completion_masked : walk_done_valid;
+  assign completion_pick = completion_candidates & (~completion_candidates + 1'b1);
 
   assign completion_load = (|walk_done_valid) & (!completion_valid_q | grant_completion);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      completion_priority_q <= '0;
+    end else if (completion_load) begin
+      completion_priority_q <= ~((completion_pick << 1) - 1'b1);
+    end
+  end
 
   // a translation is filled into the way that already holds its VMID and
   // page, if any, so the set is read once before the fill is written.
