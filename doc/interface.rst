@@ -271,14 +271,14 @@ cycle. ``s_axi_awready`` is high only if the AW buffer holds at most seven write
 been presented to the lookup. A context queue full at eight (counting its transactions in S1 to S3), or the
 unmatched-read queue holding more than one entry, also stops its channel.
 
-The outstanding limit acts at the readies as well. ``s_axi_arready`` is high only while at most 28 reads are
-outstanding downstream or held in the block (the AR slice, stage M and S2 to S3), and ``s_axi_awready`` only while
-at most 28 writes are outstanding or held (the AW buffer and replays in S2 to S3). Replays and the unmatched-read
-queue take the slot only while at most 27 are held, so no more than 31 are ever outstanding, and an accepted hit
-never waits for a response. A channel whose accepted address cannot take the slot it owns (a sync drain, a full
-downstream issue queue, a held write or a full context queue) is not ready again until every address it holds has
-been granted. At most three addresses per channel wait in this way, and they take the slot ahead of new arrivals
-once the cause has ended.
+The outstanding limit acts at the readies as well. ``s_axi_arready`` is high only if at most 28 reads were
+outstanding downstream or held in the block (the AR slice, stage M and S2 to S3) in the cycle before, and
+``s_axi_awready`` only if at most 28 writes were outstanding or held (the AW buffer and replays in S2 to S3) in the
+cycle before. Replays and the unmatched-read queue take the slot only while at most 27 are held, so no more than 31
+are ever outstanding, and an accepted hit never waits for a response. A channel whose accepted address cannot take
+the slot it owns (a sync drain, a full downstream issue queue, a held write or a full context queue) is not ready
+again until every address it holds has been granted. At most three addresses per channel wait in this way, and they
+take the slot ahead of new arrivals once the cause has ended.
 
 The other users of the slot are walk completions, table accesses from APB, fault records, invalidation steps, the
 unmatched-read queue and replays, and each takes slots from the hit streams. A sync drain also stops new lookups

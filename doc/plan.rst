@@ -184,14 +184,14 @@ already been accepted. An accepted address owns the slot in cycle 2 and issues i
 and issues in cycle 6, so the hit bound is six cycles.
 
 Two more conditions gate the readies, so that the bound holds for every address that is accepted. The limit of 31
-outstanding reads and 31 outstanding writes counts an address from its acceptance: a channel is ready only while
-at most 28 of its addresses are outstanding downstream or held in the block (AR slice or AW buffer, stage M, S2 and
-S3). Replays and the unmatched-read queue take the slot only with a registered credit, given while at most 27 are
-held, so the count never passes 31 and an accepted arrival never waits for a response. An address that cannot use
-the slot it owns (credits held low by a sync drain or a full downstream issue queue, a held write, a full context
-queue) stops its channel: the channel takes no new address until every address it holds has been granted. Its
-waiting addresses, at most three per channel, then take free slots ahead of new ones, and no backlog builds up
-behind the forecast.
+outstanding reads and 31 outstanding writes counts an address from its acceptance: a channel is ready only if at
+most 28 of its addresses were outstanding downstream or held in the block (AR slice or AW buffer, stage M, S2 and
+S3) in the cycle before. Replays and the unmatched-read queue take the slot only with a registered credit, given
+while at most 27 are held, so the count never passes 31 and an accepted arrival never waits for a response. An
+address that cannot use the slot it owns (credits held low by a sync drain or a full downstream issue queue, a held
+write, a full context queue) stops its channel: the channel takes no new address until every address it holds has
+been granted. Its waiting addresses, at most three per channel, then take free slots ahead of new ones, and no
+backlog builds up behind the forecast.
 
 The TLB read, compare and select are split over S2 and S3 so that no cycle holds more than the SRAM access plus a
 compare or a select. The compare of two ways sits beside their macros, and only a preselected pair result travels

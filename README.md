@@ -118,7 +118,7 @@ views are estimates.
 | signal slew | 320 ps | met (signoff electrical; 293.9 ps at SS); the repair stage buffered 9 nets that were over on the routed database | met (signoff electrical; 293.9 ps at SS) | met | met | signoff electrical |
 | scan | 16 chains | 16 chains (15 of 701 or 702 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist; the shift models time 32 of 32 scan ports at both corners | the shift models time 32 of 32 scan ports at both corners | 16 chains, all shift | 16 chains, all shift | scripts/scan_shift, scripts/scan_arcs |
 | SRAM clock pins | balanced against their flip-flops (30 ps) | -9.8 to +19.0 ps at SS, -12.7 to +10.7 ps at FF | A0's tree and wires | -14.8 to +27.6 ps | -10.9 to +20.7 ps at SS | scripts/clock_skew.tcl on the extraction of the hand-off views |
-| aclk port registers | signoff's clocks check: within 5% of the period of the mean arrival at every corner; the plan's 30 ps spread is D0's target | 40.4 ps at SS, 46.3 ps at TT, 52.3 ps at FF after the mean (limit 57.8 ps); spread 267.2 to 324.6 ps at SS | A0's tree: 52.3 ps at FF after the mean (limit 55.6 ps) | signoff clocks passes; spread 61.9 ps at SS | signoff clocks passes; spread 58.0 ps at SS against D0's 30 ps, a listed miss | signoff clocks, scripts/clock_skew.tcl, run a0-clock-1 |
+| aclk port registers | the plan's 30 ps spread at every stepping; signoff's clocks check: within 5% of the period of the mean arrival at every corner | spread 57.4 ps at SS (267.2 to 324.6 ps), unmet; 40.4 ps at SS, 46.3 ps at TT, 52.3 ps at FF after the mean (limit 57.8 ps) | A0's tree: spread 57.4 ps at SS, unmet; 52.3 ps at FF after the mean (limit 55.6 ps) | spread 61.9 ps at SS, unmet; signoff clocks passes | spread 58.0 ps at SS, unmet, a listed miss; signoff clocks passes | signoff clocks, scripts/clock_skew.tcl, run a0-clock-1 |
 
 What is closed
 --------------
@@ -183,7 +183,7 @@ What is open
     refuses.
   - D0 rtl: the same counts as on C0 (1,935 registers, 14 macro inputs). D0's logic is its own synthesis, and
     no passing rtl run covers it; the stand-in `make d0-rtl-cosim` (400,000 cycles) is not a proof.
-- D0's port registers' `aclk` arrivals spread over 58.0 ps at SS (271.3 to 329.4 ps) against D0's 30 ps;
+- D0's port registers' `aclk` arrivals spread over 58.0 ps at SS (271.3 to 329.4 ps) against the plan's 30 ps;
   `make d0-clock-skew` fails, a listed miss, and `make signoff-d0` exits 1 after running signoff.
 - C0's worst setup path, `ptw_axi_arready` into the walk master's skid register, meets 1.111 ns by 6.7 ps at
   SS; its skid register's clock arrives 50.7 ps before the port budget's reference pin. A later clock leaf
