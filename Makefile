@@ -47,13 +47,17 @@ xprop-fails: $(XPROP_DIR)/xprop.vvp
 
 # every result from a clean checkout to GDS for A0 and then for the B0 rounds on it, the project's own scripts on
 # both final databases, then every check of signoff for both configurations; each own script runs beside the bad
-# input it must refuse. The B0 run goes ahead when A0 fails, and the target fails when either does.
+# input it must refuse. The two signoff runs go side by side on six cores each, A0's output to a log that is
+# printed when both have ended, and the target fails when either does.
 signoff: views scan-shift scan-shift-fails clock-skew clock-skew-fails slvt-share-final slvt-share-fails \
 		rtl-cosim rtl-cosim-fails \
 		xprop xprop-fails check-floorplan check-floorplan-fails check-constrained-fails \
 		views-b0 b0-touched b0-touched-fails slvt-share-b0 scan-shift-b0
-	signoff run $(CONFIG) -j 4 --record; a0=$$?; \
-	signoff run $(B0_CONFIG) -j 4 --record --out $(BUILD)/signoff/knitting_smmu_b0; b0=$$?; \
+	mkdir -p $(BUILD)/signoff
+	signoff run $(CONFIG) -j 6 --record > $(BUILD)/signoff/knitting_smmu.log 2>&1 & a0_pid=$$!; \
+	signoff run $(B0_CONFIG) -j 6 --record --out $(BUILD)/signoff/knitting_smmu_b0; b0=$$?; \
+	wait $$a0_pid; a0=$$?; \
+	cat $(BUILD)/signoff/knitting_smmu.log; \
 	test $$a0 -eq 0 -a $$b0 -eq 0
 
 # the block's views for the next level, for a0 and b0: GDS, abstract LEF, Liberty at both corners in func and in

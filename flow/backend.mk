@@ -16,25 +16,26 @@ $(STAGE)/5_1_grt.odb: $(STAGE)/4_cts.odb $(GLOBAL_ROUTE_TCL) flow/corners.tcl $(
 		constraints/flow_scan.sdc $(HOLD_INPUTS)
 	$(call stage,$(BACKEND) -log $(STAGE)/5_1_grt.log $(firstword $(GLOBAL_ROUTE_TCL)))
 
+# a draft route, one pass of the router, for the extraction that the repair stage reads
 $(STAGE)/5_2_route.odb: $(STAGE)/5_1_grt.odb flow/detail_route.tcl
 	$(call stage,$(BACKEND) -log $(STAGE)/5_2_route.log flow/detail_route.tcl)
 
 $(STAGE)/5_2_route.spef: $(STAGE)/5_2_route.odb flow/extract.tcl
 	$(call stage,$(BACKEND) -log $(STAGE)/5_2_extract.log flow/extract.tcl)
 
-# markers that the router's checker finds on the routed database as read back; a diagnosis, not in the path
+# markers that the router's checker finds on the draft route as read back; a diagnosis, not in the path
 $(STAGE)/5_2_markers.txt: $(STAGE)/5_2_route.odb flow/markers.tcl
 	$(call stage,$(BACKEND) -log $(STAGE)/5_2_markers.log flow/markers.tcl)
 
 router-markers: $(STAGE)/5_2_markers.txt
 
-# repair on extracted parasitics; after any change every signal net is rerouted from its guides
+# repair on the draft route's extracted parasitics; then every signal net is rerouted from its guides
 ECO_INPUTS := $(STAGE)/5_2_route.odb $(STAGE)/5_2_route.spef flow/eco.tcl flow/corners.tcl \
 	$(SDC_DIR)/func.sdc constraints/flow_scan.sdc
 $(STAGE)/5_3_eco.odb: $(ECO_INPUTS)
 	$(call stage,$(BACKEND) -log $(STAGE)/5_3_eco.log flow/eco.tcl)
 
-# the same stage with no repair, to show that its route set-up leaves an unchanged database clean
+# the same stage with no repair, to show that its route set-up alone routes the database clean
 $(STAGE)/5_3_null.odb: $(ECO_INPUTS)
 	$(call stage,export ECO_NULL=1 && $(BACKEND) -log $(STAGE)/5_3_null.log flow/eco.tcl)
 

@@ -76,28 +76,23 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells added, resized or moved of [llength [$block getInsts]]"
 
-# The router's checker finds 783 markers on 303 nets of a routed database read back from disk, although that
-# route ended with none, and most sit on a wire of 36 to 60 nm between two vias where the streamed layout has
-# unbroken metal (run a0-eco-1). An incremental route starts from them and works over the whole die without
-# clearing them, even with those nets rerouted, so every signal net is rerouted from its guides instead.
-if {$changed == 0 && !$null} {
-  global_route -end_incremental
-  puts "eco: nothing changed, the routed database is kept"
-} else {
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
+# The first route is a draft for the extraction (flow/detail_route.tcl), and a routed database read back from
+# disk shows the router's checker markers that the route had not (run a0-eco-1: 783 markers on 303 nets, most
+# on a wire of 36 to 60 nm between two vias where the streamed layout has unbroken metal), which an incremental
+# route does not clear. So every signal net is rerouted from its guides here, whether or not a cell changed.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
-  puts "eco: $rerouted nets rerouted from their guides"
-  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/${name}_congestion.rpt
+}
+puts "eco: $rerouted nets rerouted from their guides"
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/${name}_congestion.rpt
 
-  detailed_route -output_drc $::env(STAGE_DIR)/${name}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
-  set violations [check_antennas -report_file $::env(STAGE_DIR)/${name}_antennas.rpt]
-  if {$violations} {
-    error "eco: $violations antenna violations after detailed route"
-  }
+detailed_route -output_drc $::env(STAGE_DIR)/${name}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+set violations [check_antennas -report_file $::env(STAGE_DIR)/${name}_antennas.rpt]
+if {$violations} {
+  error "eco: $violations antenna violations after detailed route"
 }
 write_db $::env(STAGE_DIR)/$name.odb
