@@ -97,6 +97,9 @@ data whose ``m_axi_awvalid`` has been driven.
           page 1, then page 2, with IDs 0 to 2 shared across contexts and about one in three a write; for 12
           contexts the order is one that left 27 of the 36 unanswered while the completion register took the
           lowest finished engine first. Every transaction must be answered within 20,000 cycles.
+
+       ``make bench-walkers-12`` runs the same test with the block built with twelve walk engines, which the
+       bench reads back from ``IDR``; it is not one of signoff's bench runs.
      - pass
 
 The bench prints these figures:
