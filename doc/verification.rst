@@ -98,8 +98,9 @@ data whose ``m_axi_awvalid`` has been driven.
           contexts the order is one that left 27 of the 36 unanswered while the completion register took the
           lowest finished engine first. Every transaction must be answered within 20,000 cycles.
 
-       ``make bench-walkers-12`` runs the same test with the block built with twelve walk engines, which the
-       bench reads back from ``IDR``; it is not one of signoff's bench runs.
+       ``make bench-walkers-12`` runs the same test on a copy of the bench, generated in the build folder, that
+       builds the block with twelve walk engines, and checks that the bench reads twelve back from ``IDR``; it
+       is not one of signoff's bench runs.
      - pass
 
 The bench prints these figures:
