@@ -1,9 +1,9 @@
 B0_STAGE := $(STAGE)/b0
 B0_CONFIG := signoff/knitting_smmu_b0.toml
 
-# the routed a0 database before fill (after its clock swaps), its extraction, and its final layout that every round
-# is counted against; the swaps moved no wire, so the repaired database's extraction stands for it
-B0_START ?= $(STAGE)/5_4_clock.odb
+# the routed a0 database before fill (after its clock and hold swaps), its extraction, and its final layout that
+# every round is counted against; the swaps moved no wire, so the repaired database's extraction stands for it
+B0_START ?= $(STAGE)/5_5_hold.odb
 B0_SPEF ?= $(STAGE)/5_3_eco.spef
 A0_DEF ?= $(STAGE)/6_final.def
 

@@ -5,7 +5,7 @@ CTS_TCL ?= flow/cts.tcl
 GLOBAL_ROUTE_TCL ?= flow/global_route.tcl
 BACKEND := cd $(PROJECT) && $(STAGE_VALUES) SDC_DIR=$(SDC_DIR) STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
 
-.PHONY: cts global-route route router-markers eco eco-null clock-swap finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed \
+.PHONY: cts global-route route router-markers eco eco-null clock-swap hold-swap finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed \
 	hold-correlation hold-buffers row-density row-density-final congestion-map views-scan-arcs views-scan-arcs-fails
 
 $(STAGE)/4_cts.odb: $(STAGE)/3_3_detail_place.odb $(CTS_TCL) flow/corners.tcl $(SDC_DIR)/func.sdc \
@@ -54,8 +54,22 @@ $(STAGE)/5_4_clock.odb: $(STAGE)/5_3_eco.odb $(STAGE)/5_4_clock_swaps.txt eco/b0
 
 clock-swap: $(STAGE)/5_4_clock.odb
 
-# fill starts from the database after the clock swaps, or from a configuration's own last round (FINISH_FROM)
-FINISH_FROM ?= 5_4_clock
+# Vt swaps to a slower flavor on the scan input paths that shift-mode hold leaves under its margin at the fast
+# corner, listed on the database after the clock swaps and applied by the same swap script (flow/hold_swap.tcl
+# says why); every wire kept
+$(STAGE)/5_5_hold_swaps.txt: $(STAGE)/5_4_clock.odb $(STAGE)/5_3_eco.spef flow/hold_swap.tcl flow/corners.tcl \
+		$(SDC_DIR)/shift.sdc
+	$(call stage,export CORNERS=fast HOLD_SWAPS=$@ && $(BACKEND) -log $(STAGE)/5_5_hold_swaps.log flow/hold_swap.tcl)
+
+$(STAGE)/5_5_hold.odb: $(STAGE)/5_4_clock.odb $(STAGE)/5_5_hold_swaps.txt eco/b0_swap.tcl
+	$(call stage,cd $(PROJECT) && B0_START=$(STAGE)/5_4_clock.odb SWAPS=$(STAGE)/5_5_hold_swaps.txt SWAPPED=$@ \
+		STAGE_DIR=$(STAGE) openroad -no_init -exit -threads $(BACKEND_THREADS) -log $(STAGE)/5_5_hold.log eco/b0_swap.tcl)
+
+hold-swap: $(STAGE)/5_5_hold.odb
+
+# fill starts from the database after the clock and hold swaps, or from a configuration's own last round
+# (FINISH_FROM)
+FINISH_FROM ?= 5_5_hold
 $(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/$(FINISH_FROM).odb flow/finish.tcl
 	$(call stage,export FINISH_FROM=$(FINISH_FROM) && $(BACKEND) -log $(STAGE)/6_finish.log flow/finish.tcl)
 
