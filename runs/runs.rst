@@ -409,3 +409,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - the routed nets of a0-route-9; signoff drc, lvs and routing pass
      - 9,461 (signoff cell_area_um2)
      - b0_round_2.rst
+   * - a0-route-10
+     - dd044e6, flow of commit b726fac (first detailed route a draft for the repair stage)
+     - synthesis to GDS in one call, own scripts, signoff on the final database: SIGNOFF FAIL (slack, hold in shift at FF -0.3 ps on one scan_in[0] path); hold-swap trial (six port buffers to RVT) then signoff slack alone: 48 of 48 passed
+     - +0.034 at global route after repair, +0.037 on the draft route's extraction, +0.029 at signoff after the hold swaps
+     - 0
+     - -0.0003 at signoff (shift, FF); +0.0024 after the hold swaps (slack check alone); 2,750 hold buffers at the tree
+     - 0
+     - 0 router markers after the repair stage's reroute (7 passes); signoff drc, lvs and routing pass
+     - 9,422 (signoff cell_area_um2)
+     - a0_route_10.rst

@@ -12,24 +12,48 @@ in ASAP7 as one flat level, `knitting_smmu`, with 12 SRAM macros, for 865 MHz (A
 900 MHz by timing ECO (B0). C0 is a derivative for die cost (900 MHz on a die about 8% smaller)
 and D0 a faster speed grade (950 MHz on A0's die and pins).
 
-The RTL is frozen at commit 5d1aae2. **A0 and B0 of that RTL are signed off**: `signoff run` gave
-SIGNOFF PASS for `knitting_smmu` at 1.156 ns (run a0-clock-1) and for `knitting_smmu_b0` at 1.111 ns
-(run b0-round-2). The figures below for A0 and B0 come from commit 62c2a86, on the database that runs
-a0-route-9, a0-clock-1 and b0-round-2 built in one build folder; A0 and B0 of this RTL have not yet been
-rebuilt from a clean clone as a release.
+The RTL is frozen at commit dd044e6, which mends a starvation of finished walks: the completion register
+took the lowest finished walk engine first, so with more contexts with queues than engines in one TLB set the
+finished walks of the heads that held the oldest ticket of their ARID were never taken, and transactions went
+unanswered (bench `bounds`, case 6, fails on the earlier RTL). **A0 and B0 of this RTL are not signed off.**
+The requirements sign the design off when one `make signoff` from a clean checkout gives SIGNOFF PASS, and no
+such run has been made for this RTL.
+
+A0 (865 MHz, 1.156 ns) of this RTL is laid out once, in run a0-route-10 (flow of commit b726fac, `make gds` in
+an empty build folder of a clone, 3 h 41 min): the first detailed route is now a draft for the repair stage's
+extraction (60 min in place of 97), the repair stage reroutes every signal net (78 min), and no clock swap was
+needed (latest port register 33.3 ps after the mean at SS). Its `signoff run` (-j 8) passed 26 checks, among
+them rtl (7 of 7), gatesim (24 of 24), clocks (port skew 33.9 ps at FF against 57.8), drc, lvs, ir (2.05%) and
+power (79.15 mW), and failed one item of slack, hold in shift mode at FF: `scan_in[0]` into
+`u_master_port.read_count_q[143]/SI` at -0.3 ps, 1 of 22,290 endpoints (setup +28.9 ps at SS). A new stage
+(flow/hold_swap.tcl, `make hold-swap`) swaps the port buffers of the scan inputs whose shift hold is under 3
+ps to RVT on the routed database, every wire kept; on run a0-route-10's database it swapped six, and `signoff
+run --only slack` on the swapped and filled database passed 48 of 48 items: setup +28.9 ps at SS, hold +2.4 ps
+at FF (the `scan_in[0]` path +2.6 ps). No full sign-off run has been made on that database.
+runs/a0_route_10.rst has the figures, from that run at commit b726fac and the hold-swap trial on its database
+with the stage of commit c6b6893.
+
+B0 (900 MHz, 1.111 ns) of this RTL has not been built: its round on run a0-route-10's database (before the hold
+swaps) was stopped during its reroute, which one upsized cell among 25 resized required.
+
+The A0 and B0 figures in the table below are those of the RTL of commit 5d1aae2 (runs a0-route-9, a0-clock-1
+and b0-round-2, from one build folder at commit 62c2a86), which had SIGNOFF PASS and carry the starvation
+mended in commit dd044e6; they are not a sign-off of this RTL.
 
 C0 (release 1.1) and D0 (release 1.2) were built from the RTL first frozen at commit 8c44435 and carry
 its five functional defects, which commit 5d1aae2 mends (runs/bounds_1.rst): a local read answer overtaken
 by a later read of its ARID, reads never answered when more contexts miss one TLB set than it has ways,
 write data that waited for AWREADY, hits that waited with 27 to 30 transactions outstanding, and hits that
-issued in cycle 7 or 8 after a sync. They are not rebuilt from the mended RTL. `make signoff-c0` and
-`make signoff-d0` in this checkout would build them from the mended RTL; neither has been run. C0's one
-listed Vt swap (flow/c0/swaps.txt) names a cell of the earlier netlist and serves C0 as released at commit
-7221e22 (release 1.1).
+issued in cycle 7 or 8 after a sync. Bench `bounds` case 6 was not run on that RTL. They are not rebuilt
+from the mended RTL. `make signoff-c0` and `make signoff-d0` in this checkout would build them from the
+mended RTL; neither has been run. C0's one listed Vt swap (flow/c0/swaps.txt) names a cell of the earlier
+netlist and serves C0 as released at commit 7221e22 (release 1.1).
 
-![final B0 database, run b0-round-2](runs/b0_round_2_final.png)
+![final A0 database of the RTL of commit dd044e6, run a0-route-10](runs/a0_route_10_final.png)
 
-A0 (865 MHz, 1.156 ns): run a0-route-9 built the mended RTL to the routed database with A0's core held at
+The signed-off A0 and B0 of the RTL of commit 5d1aae2, kept for their figures:
+
+A0 of commit 5d1aae2 (865 MHz, 1.156 ns): run a0-route-9 built that RTL to the routed database with A0's core held at
 2,752 sites by 734 rows, so die and pins are those of the first freeze. Its sign-off run failed clocks on one
 port register clocked 59.3 ps after the mean arrival (limit 5% of the period, 57.8 ps), whose leaf buffer
 hangs on a 160 um wire from its parent. Run a0-clock-1 adds a stage on the routed database
@@ -38,7 +62,7 @@ above each, ten in all, swapped to SLVT with every wire kept. `signoff run signo
 gave **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable), with
 setup +26.1 ps at SS, hold +4.2 ps at FF and port skew 52.3 ps at FF.
 
-B0 (900 MHz, 1.111 ns): one ECO round on that routed A0 database (eco/b0_round_1.tcl, eco/b0_swap.tcl),
+B0 of commit 5d1aae2 (900 MHz, 1.111 ns): one ECO round on that routed A0 database (eco/b0_round_1.tcl, eco/b0_swap.tcl),
 15 Vt swaps and no other change, so no wire moved (run b0-round-2). `signoff run
 signoff/knitting_smmu_b0.toml` gave **SIGNOFF PASS**, with setup +11.8 ps at SS, hold +4.2 ps at FF and port skew 52.3 ps at FF (limit 55.6 ps),
 15 of 72,424 instances touched and 8.4% SLVT. runs/signoff.csv holds the figures that `--record` wrote for
@@ -76,9 +100,11 @@ rtl and frozen, both now tool rows in `signoff/pending` (see What is open).
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5d1aae2, which mends the five defects of the RTL first frozen at commit
-8c44435 (runs/bounds_1.rst). Later RTL changes need a reason from a report, a review finding or a
-failing test. The mended netlist has 8,091.9 um2 of cells and 56,696 logic cells; the flow holds A0's core
+The RTL is frozen at commit dd044e6, which mends the starvation of finished walks in the completion register
+of the RTL of commit 5d1aae2; that commit mended the five defects of the RTL first frozen at commit 8c44435
+(runs/bounds_1.rst). Later RTL changes need a reason from a report, a review finding or a failing test. The
+netlist of commit dd044e6 has 8,081.4 um2 of cells at the floorplan (run a0-route-10); that of commit 5d1aae2
+had 8,091.9 um2 and 56,696 logic cells; the flow holds A0's core
 at 2,752 sites by 734 rows (flow/outline.mk), so the die of 152.928 x 202.500 um (30,968 um2) around a core
 of 148.608 x 198.180 um and every pin stay those of the first freeze, at 56.3% utilization. Before the first
 freeze, a B0 trial on the detailed-routed A0 database of run a0-route-5, with extracted parasitics, met
@@ -87,7 +113,9 @@ freeze, a B0 trial on the detailed-routed A0 database of run a0-route-5, with ex
 Targets and results
 -------------------
 
-Each figure names the run that made it. A0 and B0 are of the RTL of commit 5d1aae2: run a0-route-9 is the
+Each figure names the run that made it. The A0 and B0 columns are of the RTL of commit 5d1aae2, which carries
+the starvation that commit dd044e6 mends; the A0 of commit dd044e6 (run a0-route-10) is not signed off and its
+figures are in runs/a0_route_10.rst. Run a0-route-9 is the
 A0 flow to the repaired database (flow of commit 3771639), run a0-clock-1 its clock swaps, fill, GDS and
 sign-off, and run b0-round-2 the B0 round on it, all at commit 62c2a86. C0 and D0 are of the RTL of commit
 8c44435: run c0-route-1 (C0, built again byte for byte from a clean clone of release 1.1 in run release-1-1)
@@ -126,13 +154,15 @@ What is closed
 - Specification, interface, integration notes, review table and verification notes (doc/).
 - Murphi models of the order and replay rules (`make model`, outside CI), each with a make target that brings
   one earlier rule back and must find its fault (`make model-hang model-r-order model-rewalk`).
-- Full RTL, frozen at commit 5d1aae2, and the self-checking bench with its reference model: every run passes,
-  and the bench run `bounds` holds each of the five mends (each case fails on the RTL of commit 0b406d7).
+- Full RTL, frozen at commit dd044e6, and the self-checking bench with its reference model: every run passes,
+  and the bench run `bounds` holds each of the six mends (cases 1 to 5 fail on the RTL of commit 0b406d7, case
+  6 on that of commit 5d1aae2, also with twelve walk engines, `make bench-walkers-12`).
 - Constraints for `func` and `shift`, synthesis, floorplan, macro and pin placement, taps,
   power grid to M9, scan flip-flop swap and stitching, placement, clock tree, global and
-  detailed route, the repair stage, the clock swaps, fill and GDS, all as the project's own Tcl stages
-  (flow/). In run a0-route-9 detailed route converged to no marker in five passes, and the repair stage's
-  reroute of all 68,184 signal nets after a real repair (14 cells) in six.
+  a draft detailed route for the extraction, the repair stage, the clock swaps, the hold swaps, fill and
+  GDS, all as the project's own Tcl stages (flow/). In run a0-route-10 the draft route ran the router's
+  passes 0 and 1 (2,833 markers left), and the repair stage's reroute of all 68,084 signal nets after a real
+  repair (9 cells) converged to no marker in seven passes.
 - A0 sign-off: SIGNOFF PASS on the final database of run a0-clock-1, with the project's own scripts passing
   beside the bad input that each must refuse: scan shift through all 16 chains, clock skew at the SRAM clock
   pins, the SLVT share, the co-simulation of the netlist against the RTL, and the scan arcs of the shift
@@ -154,21 +184,41 @@ What is closed
 What is open
 ------------
 
-- A0 and B0 of the mended RTL have SIGNOFF PASS from one build folder (runs a0-route-9, a0-clock-1,
-  b0-round-2), not yet from a clean clone: `make signoff` from an empty build folder, as a release, has not
-  been run at commit 62c2a86 or later.
-- A0's port skew at FF is 52.3 ps against A0's 57.8 ps and B0's 55.6 ps. The late registers hang on leaf
-  buffers about 160 um from their parent branch, and the wire keeps its delay at every corner, so Vt swaps gain
-  less at FF than at SS (run a0-clock-1). A tree with those leaves nearer their parent, or a repeater on that
-  wire, needs a new route and was not tried; the plan's 30 ps spread at the port registers is not met in A0
-  (267.2 to 324.6 ps at SS, 57.4 ps).
+- A0 and B0 of the RTL of commit dd044e6 are not signed off. `make signoff` from a clean checkout has not been
+  run for it. A0's layout (run a0-route-10) failed signoff's hold in shift mode at FF by 0.3 ps on one
+  `scan_in[0]` path; the hold-swap stage that answers it is in the flow, and signoff's slack check passes on the
+  swapped database (hold +2.4 ps at FF). No full sign-off run has been made on the swapped database, and B0
+  has not been built on it.
+- The estimated time of `make signoff` from a clean checkout with this flow is about 3 h 45 min to A0's GDS
+  (run a0-route-10), a B0 round whose reroute takes about 80 minutes when a cell changes its outline, and the
+  two signoff runs side by side: more than six hours on this machine.
+- A0 and B0 of the RTL of commit 5d1aae2 have SIGNOFF PASS from one build folder (runs a0-route-9, a0-clock-1,
+  b0-round-2) and carry the starvation of finished walks.
+- The plan's 30 ps spread at the `aclk` port registers is not met: 270.7 to 321.3 ps at SS (50.6 ps) in run
+  a0-route-10, and 267.2 to 324.6 ps (57.4 ps) in A0 of commit 5d1aae2, whose port skew at FF was 52.3 ps
+  against A0's 57.8 ps and B0's 55.6 ps. There the late registers hung on leaf buffers about 160 um from their
+  parent branch, and the wire keeps its delay at every corner, so Vt swaps gained less at FF than at SS (run
+  a0-clock-1). A tree with those leaves nearer their parent, or a repeater on that wire, needs a new route and
+  was not tried.
+- In shift mode the flow's timer, with constraints/shift.sdc alone on the repaired extraction, reads the
+  `scan_in[0]` hold path at -9.9 ps where signoff reads -0.3 ps, and some functional D pins down to -3.6 ps
+  that signoff passes; the cause of the difference was not found, so the hold-swap stage takes only paths
+  from the scan inputs and one swap a path.
+- B0's round on run a0-route-10's database (before the hold swaps) resized 25 cells for -16.1 ps at SS, 24 of
+  them by Vt swaps and one upsized, so the round reroutes every signal net (about 80 minutes) instead of keeping the wires; the round was stopped
+  during that route. Holding the round to Vt swaps alone was not tried.
+- Of the own scripts, run a0-route-10's database passed scan shift (16 chains; the cut chain refused), clock
+  skew (SRAM clock pins -13.5 to +20.3 ps at SS; the mis-clocked SRAM refused), SLVT share (11.0%, 7,314 of
+  66,620; the heavy case refused), the floorplan and constrained checks and xprop; the co-simulation against
+  the RTL and the views' scan arcs were not run on it.
 - Under `constraints/shift.sdc`, whose case analysis holds `scan_en` at 1 on the port, OpenSTA turns off the
   clock arc of every ICG cell, so the 1,916 scan inputs of the flip-flops behind the 71 clock gates (and
   `scan_out[10]`, `scan_out[12]`) are unclocked in shift mode, and signoff's shift-mode timing, which reads
   that file, does not time them. Their hold is timed in functional mode, where the same clock tree and the
   same 8 ps hold uncertainty apply, and the flow repairs it there; the shift constraints are not changed. The
   shift models hold `scan_en` on the other loads only and leave the gates' enable free.
-- C0 and D0 carry the five defects of the RTL of commit 8c44435 and are not rebuilt from the mended RTL.
+- C0 and D0 carry the five defects of the RTL of commit 8c44435 and are not rebuilt from the mended RTL;
+  bench `bounds` case 6 was not run on that RTL.
 - Three sign-off items are open in `signoff/pending`, all tool rows: `knitting_smmu_c0:rtl`,
   `knitting_smmu_d0:rtl` and `knitting_smmu_d0:frozen`. None was tried again this time, since neither C0
   nor D0 was rebuilt.
@@ -226,24 +276,27 @@ more than half of the run.
 | command | result |
 |---|---|
 | `make bench` | every bench run on the RTL, with its figures |
+| `make bench-walkers-12` | bench `bounds` on a generated copy of the bench that builds the block with twelve walk engines |
 | `make model` | both Murphi models (about nine minutes) |
 | `make model-hang model-r-order model-rewalk` | a model with one earlier rule brought back, passing only when the checker finds its fault |
 | `make place` | synthesis to detailed placement under build/flow/ |
 | `make cts global-route route finish gds` | the back-end stages, each saving a database |
-| `make eco` | repair on extracted parasitics of the routed database; after any change every signal net is rerouted from its guides |
-| `make clock-swap` | leaf buffers of late port registers, and the two branch buffers above each, swapped to SLVT on the repaired database with every wire kept (flow/clock_swap.tcl); fill starts from it |
+| `make route` | the draft detailed route, the router's passes 0 and 1, whose only use is the repair stage's extraction |
+| `make eco` | repair on extracted parasitics of the draft route, then every signal net rerouted from its guides |
+| `make clock-swap` | leaf buffers of late port registers, and the two branch buffers above each, swapped to SLVT on the repaired database with every wire kept (flow/clock_swap.tcl) |
+| `make hold-swap` | buffers on scan input paths whose shift hold at FF is under 3 ps swapped to a slower Vt after the clock swaps, every wire kept (flow/hold_swap.tcl); fill starts from it |
 | `make eco-null` | the repair stage with no repair, to judge its route on an unchanged database |
-| `make router-markers` | the router's own checker on the routed database as read back, in eight tiles |
+| `make router-markers` | the router's own checker on the draft route as read back, in eight tiles |
 | `make b0-trial` | repair of the routed database against the B0 period, without writing it |
 | `make b0-sdc` | the B0 constraints: eco/b0_sdc.patch applied to copies of func.sdc and shift.sdc |
 | `make b0-config` | the B0 sign-off configuration read by signoff, and the lock |
-| `make b0-round-1` | B0 round 1 on the routed A0 database after its clock swaps: Vt swaps applied with every wire kept, or a full reroute when a cell changes its outline |
+| `make b0-round-1` | B0 round 1 on the routed A0 database after its clock and hold swaps: Vt swaps applied with every wire kept, or a full reroute when a cell changes its outline |
 | `make b0-round-1-placed` | the same round stopped before its route (`B0_NO_ROUTE=1`) |
 | `make b0-finish b0-gds` | fill, netlist and GDS of the B0 database, by the A0 scripts |
 | `make b0-touched`, `make b0-touched-fails` | instances the B0 rounds touched against A0 (at most 3%), and a 4% resize refused |
 | `make signoff-b0` | signoff on the B0 database with signoff/knitting_smmu_b0.toml |
 | `make views`, `make views-b0`, `make handoff` | GDS, abstract LEF, netlist and SPEF of the A0 and B0 final databases, with Liberty per corner and SDC for func and for shift; handoff also runs `make views-scan-arcs` (with its `-fails` case) and `make views-b0-scan-arcs`, which refuse a shift model without setup, hold and clock-to-output on every scan port |
-| `make signoff` | every A0 and B0 result to GDS, the own scripts beside their bad inputs, then `signoff run` for A0 and B0 (not C0) |
+| `make signoff` | every A0 and B0 result to GDS, the own scripts beside their bad inputs, then `signoff run` for A0 and B0 side by side, six cores each (not C0) |
 | `make clock-skew`, `make clock-skew-fails` | SRAM clock pins against their flip-flops, and the script refusing a mis-clocked SRAM |
 | `make scan-shift`, `make scan-shift-fails` | a pattern through all 16 chains of the final netlist, and a cut chain refused |
 | `make scan-shift-b0` | the same shift through all 16 chains of the B0 final netlist |
