@@ -250,7 +250,9 @@ What is open
   (64 runs of 20,000 cycles, no difference), behind registers that synthesis merged (doc/verification.rst).
 - CI passed on a clean clone of commit 364dc16 with an empty HOME, 12 passed, 0 failed, in 2,147 s with a
   detailed route running beside it, and on a clean clone of commit 62c2a86 (this flow), 12 passed, 0 failed,
-  in 2,158 s with B0's sign-off run beside it, and on a clean clone of commit df72eb8 in 2,080 s.
+  in 2,158 s with B0's sign-off run beside it, on a clean clone of commit df72eb8 in 2,080 s, and on a clean
+  clone of commit c6b6893 (this flow and RTL), 12 passed, 0 failed, in 2,290 s with a sign-off slack run and
+  the end of A0's sign-off beside it.
 
 There is one level, so the flat-timing script across a hierarchy that the statement of work
 asks for has nothing to do here.
@@ -263,7 +265,7 @@ OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosy
 `read_slang`, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`, and, for
 `make model` only, Debian's `rumur`.
 
-The test command is `bash .ci/run` (35 minutes on a clean clone of commit df72eb8 on this machine with little beside it; 11 to 18 minutes on an earlier, faster machine). It
+The test command is `bash .ci/run` (35 minutes on a clean clone of commit df72eb8 on this machine with little beside it, 38 on one of commit c6b6893; 11 to 18 minutes on an earlier, faster machine). It
 runs signoff's function checks (lock, design, bench, coverage, mutants) beside the flow to legal
 placement with the checks that it fails on, and meanwhile the four-state reset check in Icarus
 and the bad input that each own check must refuse, and C0's and D0's configurations and constraints
