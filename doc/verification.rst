@@ -95,8 +95,8 @@ data whose ``m_axi_awvalid`` has been driven.
        6. 12, then 16, contexts, each with its own VMID and three pages in one TLB set, with walk reads answered
           after 10 cycles and downstream responses after 1 to 8. One transaction per context for page 0, then
           page 1, then page 2, with IDs 0 to 2 shared across contexts and about one in three a write; for 12
-          contexts the order is one that left 27 of the 36 unanswered while the completion register took the
-          lowest finished engine first. Every transaction must be answered within 20,000 cycles.
+          contexts the order is one that the RTL before commit dd044e6, whose completion register took the
+          lowest finished engine first, left with 21 of the 36 unanswered after 20,000 cycles. Every transaction must be answered within 20,000 cycles.
 
        ``make bench-walkers-12`` runs the same test on a copy of the bench, generated in the build folder, that
        builds the block with twelve walk engines, and checks that the bench reads twelve back from ``IDR``; it
