@@ -47,18 +47,25 @@ xprop-fails: $(XPROP_DIR)/xprop.vvp
 
 # every result from a clean checkout to GDS for A0 and then for the B0 rounds on it, the project's own scripts on
 # both final databases, then every check of signoff for both configurations; each own script runs beside the bad
-# input it must refuse. The two signoff runs go side by side on six cores each, A0's output to a log that is
-# printed when both have ended, and the target fails when either does.
-signoff: views scan-shift scan-shift-fails clock-skew clock-skew-fails slvt-share-final slvt-share-fails \
-		rtl-cosim rtl-cosim-fails \
-		xprop xprop-fails check-floorplan check-floorplan-fails check-constrained-fails \
-		views-b0 b0-touched b0-touched-fails slvt-share-b0 scan-shift-b0
+# input it must refuse. One make of three jobs runs both halves, so that A0's own scripts and signoff run while the
+# B0 round, which starts from A0's routed database, goes on; each signoff run has six cores, its output in a log
+# that is printed when it ends, and the target fails when either half does.
+SIGNOFF_A0_INPUTS := views scan-shift scan-shift-fails clock-skew clock-skew-fails slvt-share-final slvt-share-fails \
+	rtl-cosim rtl-cosim-fails xprop xprop-fails check-floorplan check-floorplan-fails check-constrained-fails
+SIGNOFF_B0_INPUTS := views-b0 b0-touched b0-touched-fails slvt-share-b0 scan-shift-b0
+.PHONY: signoff-a0-release signoff-b0-release
+signoff:
+	+$(MAKE) -j 3 signoff-a0-release signoff-b0-release
+
+signoff-a0-release: $(SIGNOFF_A0_INPUTS)
 	mkdir -p $(BUILD)/signoff
-	signoff run $(CONFIG) -j 6 --record > $(BUILD)/signoff/knitting_smmu.log 2>&1 & a0_pid=$$!; \
-	signoff run $(B0_CONFIG) -j 6 --record --out $(BUILD)/signoff/knitting_smmu_b0; b0=$$?; \
-	wait $$a0_pid; a0=$$?; \
-	cat $(BUILD)/signoff/knitting_smmu.log; \
-	test $$a0 -eq 0 -a $$b0 -eq 0
+	signoff run $(CONFIG) -j 6 --record > $(BUILD)/signoff/knitting_smmu.log 2>&1; status=$$?; \
+	cat $(BUILD)/signoff/knitting_smmu.log; exit $$status
+
+signoff-b0-release: $(SIGNOFF_B0_INPUTS)
+	mkdir -p $(BUILD)/signoff
+	signoff run $(B0_CONFIG) -j 6 --record --out $(BUILD)/signoff/knitting_smmu_b0 \
+		> $(BUILD)/signoff/knitting_smmu_b0.log 2>&1; status=$$?; cat $(BUILD)/signoff/knitting_smmu_b0.log; exit $$status
 
 # the block's views for the next level, for a0 and b0: GDS, abstract LEF, Liberty at both corners in func and in
 # shift, netlist, SPEF and the SDC of both modes

@@ -31,7 +31,8 @@ b0-config: $(B0_SDC)
 	signoff validate $(B0_CONFIG)
 	signoff lock
 
-# round 1: sizing and vt swaps, then hold, legalized around the unchanged cells, every signal net rerouted
+# round 1: Vt swaps (a cell that they upsize is put back), then sizing and hold only where the swaps fall short,
+# legalized around the unchanged cells and every signal net rerouted; a round of swaps alone moves no wire
 B0_ROUND_1_INPUTS := $(B0_START) $(B0_SPEF) $(B0_SDC) constraints/flow_scan.sdc eco/b0_round_1.tcl flow/corners.tcl
 # a round of Vt swaps alone lists them, and eco/b0_swap.tcl applies them to the routed database
 B0_SWAP := cd $(PROJECT) && STAGE_DIR=$(B0_STAGE) B0_START=$(B0_START) openroad -no_init -exit -threads $(BACKEND_THREADS)

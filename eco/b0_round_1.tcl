@@ -56,8 +56,42 @@ global_route -start_incremental
 # Vt swaps first. Every ASAP7 standard cell has the same outline and the same pin shapes in its LVT, RVT and SLVT
 # flavors (their LEF macros differ only in the Vt implant layers), so a swap leaves each routed wire where it was
 # and the round needs no route. Setup keeps 10 ps in hand against this extraction.
-repair_timing -setup -sequence "vt_swap" -skip_buffering -skip_gate_cloning -skip_pin_swap \
-  -skip_buffer_removal -setup_margin 10
+# The resizer's Vt-swap move may also upsize a cell (the B0 round of run a0-route-10: 1 of 25 resized), and one
+# changed outline costs a full reroute of about 80 min. Such a cell goes back to its master and is held, and the
+# swaps run again, so that footprints change only in the sizing steps below.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+set vt_held {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  repair_timing -setup -sequence "vt_swap" -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -setup_margin 10
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set master0 [lindex [dict get $before $name] 0]
+    if {[footprint $master0] ne [footprint [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $master0]
+      $inst setDoNotTouch 1
+      lappend vt_held $inst
+      incr reverted
+    }
+  }
+  puts "b0 round 1: Vt swap pass $pass, $reverted cells changed in outline put back to their masters and held"
+  if {!$reverted} {
+    break
+  }
+}
+if {$reverted} {
+  error "b0 round 1: the Vt swaps still change outlines after four passes"
+}
+foreach inst $vt_held {
+  $inst setDoNotTouch 0
+}
 report_corners "after vt swaps"
 
 # sizing, then buffering for long wires, only where Vt swaps left less than 5 ps (times in ps); both change
@@ -80,10 +114,6 @@ if {[worst_slack -min] < 0} {
 }
 
 # a cell whose outline or pins changed: added, or a master other than a Vt flavor of its own
-proc footprint {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
-  return $base
-}
 set reshaped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
