@@ -419,3 +419,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - 0 router markers after the repair stage's reroute (7 passes); signoff drc, lvs and routing pass
      - 9,422 (signoff cell_area_um2)
      - a0_route_10.rst
+   * - shift-reference-1
+     - dd044e6 (database of run a0-route-10 after the clock swaps)
+     - a probe of the shift constraints at FF alone, the SDC read before and after the SPEF
+     - not timed
+     - not timed
+     - scan_in[0] path -9.86 ps with the SDC first, +1.21 ps with the SPEF first; signoff -0.34 ps
+     - not run
+     - not run
+     - not measured
+     - shift_reference_1.rst
