@@ -200,13 +200,19 @@ What is open
   parent branch, and the wire keeps its delay at every corner, so Vt swaps gained less at FF than at SS (run
   a0-clock-1). A tree with those leaves nearer their parent, or a repeater on that wire, needs a new route and
   was not tried.
-- In shift mode the flow's timer, with constraints/shift.sdc alone on the repaired extraction, reads the
-  `scan_in[0]` hold path at -9.9 ps where signoff reads -0.3 ps, and some functional D pins down to -3.6 ps
-  that signoff passes; the cause of the difference was not found, so the hold-swap stage takes only paths
-  from the scan inputs and one swap a path.
+- The repair stage, the hold-swap stage and the B0 round read the SDC before the SPEF, so the port budgets
+  count from a reference register (`at_mean_arrival`) chosen on arrivals without wire delays. In shift mode
+  at FF that put the `aclk` reference 11.0 ps early and read the `scan_in[0]` hold path at -9.9 ps where
+  signoff read -0.3 ps; with the SPEF read first the same path reads +1.2 ps, and the rest of the gap is a
+  reference register behind a clock gate that signoff counts and the flow's timer, under the shift case
+  analysis, does not (run shift-reference-1). The stages are not changed in this layout; reading the SPEF
+  first is open, and the functional constraints and the slow corner were not probed.
 - B0's round on run a0-route-10's database (before the hold swaps) resized 25 cells for -16.1 ps at SS, 24 of
-  them by Vt swaps and one upsized, so the round reroutes every signal net (about 80 minutes) instead of keeping the wires; the round was stopped
-  during that route. Holding the round to Vt swaps alone was not tried.
+  them by Vt swaps and one upsized, which started a full reroute; it was stopped during that route. Since
+  commit 2fa3d77 the round puts a cell that the Vt-swap move upsizes back to its master, holds it, and runs
+  the swaps again, so sizing, buffering and a reroute come only where Vt swaps leave less than 5 ps. On the
+  hold-swapped database of run a0-route-10 that round made 23 Vt swaps and no outline change, +13.35 ps at SS
+  at 1.111 ns in the flow's timer, in 4 minutes with no route (a trial by hand; no B0 database was written).
 - Of the own scripts, run a0-route-10's database passed scan shift (16 chains; the cut chain refused), clock
   skew (SRAM clock pins -13.5 to +20.3 ps at SS; the mis-clocked SRAM refused), SLVT share (11.0%, 7,314 of
   66,620; the heavy case refused), the floorplan and constrained checks and xprop; the co-simulation against
@@ -251,8 +257,9 @@ What is open
 - CI passed on a clean clone of commit 364dc16 with an empty HOME, 12 passed, 0 failed, in 2,147 s with a
   detailed route running beside it, and on a clean clone of commit 62c2a86 (this flow), 12 passed, 0 failed,
   in 2,158 s with B0's sign-off run beside it, on a clean clone of commit df72eb8 in 2,080 s, and on a clean
-  clone of commit c6b6893 (this flow and RTL), 12 passed, 0 failed, in 2,290 s with a sign-off slack run and
-  the end of A0's sign-off beside it.
+  clone of commit c6b6893, 12 passed, 0 failed, in 2,290 s with a sign-off slack run and the end of A0's
+  sign-off beside it, and on a clean clone of commit ea46a2e (this flow and RTL), 12 passed, 0 failed, in
+  2,303 s at the lowest priority beside the placement and tree of a `make signoff`.
 
 There is one level, so the flat-timing script across a hierarchy that the statement of work
 asks for has nothing to do here.
@@ -292,13 +299,13 @@ more than half of the run.
 | `make b0-trial` | repair of the routed database against the B0 period, without writing it |
 | `make b0-sdc` | the B0 constraints: eco/b0_sdc.patch applied to copies of func.sdc and shift.sdc |
 | `make b0-config` | the B0 sign-off configuration read by signoff, and the lock |
-| `make b0-round-1` | B0 round 1 on the routed A0 database after its clock and hold swaps: Vt swaps applied with every wire kept, or a full reroute when a cell changes its outline |
+| `make b0-round-1` | B0 round 1 on the routed A0 database after its clock and hold swaps: Vt swaps (a cell that the swap move upsizes put back) applied with every wire kept; sizing, buffering and a full reroute only where the swaps leave less than 5 ps |
 | `make b0-round-1-placed` | the same round stopped before its route (`B0_NO_ROUTE=1`) |
 | `make b0-finish b0-gds` | fill, netlist and GDS of the B0 database, by the A0 scripts |
 | `make b0-touched`, `make b0-touched-fails` | instances the B0 rounds touched against A0 (at most 3%), and a 4% resize refused |
 | `make signoff-b0` | signoff on the B0 database with signoff/knitting_smmu_b0.toml |
 | `make views`, `make views-b0`, `make handoff` | GDS, abstract LEF, netlist and SPEF of the A0 and B0 final databases, with Liberty per corner and SDC for func and for shift; handoff also runs `make views-scan-arcs` (with its `-fails` case) and `make views-b0-scan-arcs`, which refuse a shift model without setup, hold and clock-to-output on every scan port |
-| `make signoff` | every A0 and B0 result to GDS, the own scripts beside their bad inputs, then `signoff run` for A0 and B0 side by side, six cores each (not C0) |
+| `make signoff` | every A0 and B0 result to GDS, the own scripts beside their bad inputs, and `signoff run --record` for A0 and for B0, six cores each, in one make of three jobs, so that A0's own scripts and signoff run beside the B0 round (not C0) |
 | `make clock-skew`, `make clock-skew-fails` | SRAM clock pins against their flip-flops, and the script refusing a mis-clocked SRAM |
 | `make scan-shift`, `make scan-shift-fails` | a pattern through all 16 chains of the final netlist, and a cut chain refused |
 | `make scan-shift-b0` | the same shift through all 16 chains of the B0 final netlist |
