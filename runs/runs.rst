@@ -429,3 +429,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - not run
      - not measured
      - shift_reference_1.rst
+   * - release-2
+     - dd044e6, flow of commit 2fa3d77 (B0 round held to Vt swaps, make signoff in three jobs)
+     - make signoff in a clean clone: first call built A0 to GDS and B0's round, then failed on the co-simulation's build time-out; second call (commit 4f00343) in the same clone: own scripts pass, signoff running
+     - +0.013 for B0 at 1.111 ns after its Vt swaps (flow's timer)
+     - 0
+     - A0 signoff slack 48 of 48 passed in the second call
+     - 0
+     - A0 stages byte for byte as run a0-route-10
+     - not measured
+     - release_2.rst

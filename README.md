@@ -17,7 +17,8 @@ took the lowest finished walk engine first, so with more contexts with queues th
 finished walks of the heads that held the oldest ticket of their ARID were never taken, and transactions went
 unanswered (bench `bounds`, case 6, fails on the earlier RTL). **A0 and B0 of this RTL are not signed off.**
 The requirements sign the design off when one `make signoff` from a clean checkout gives SIGNOFF PASS, and no
-such run has been made for this RTL.
+such call has passed for this RTL: the release run release-2 built A0 and B0 in a first call that stopped on
+an own script's time-out, and judged them in a second call in the same clone (see What is open).
 
 A0 (865 MHz, 1.156 ns) of this RTL is laid out once, in run a0-route-10 (flow of commit b726fac, `make gds` in
 an empty build folder of a clone, 3 h 41 min): the first detailed route is now a draft for the repair stage's
@@ -33,8 +34,8 @@ at FF (the `scan_in[0]` path +2.6 ps). No full sign-off run has been made on tha
 runs/a0_route_10.rst has the figures, from that run at commit b726fac and the hold-swap trial on its database
 with the stage of commit c6b6893.
 
-B0 (900 MHz, 1.111 ns) of this RTL has not been built: its round on run a0-route-10's database (before the hold
-swaps) was stopped during its reroute, which one upsized cell among 25 resized required.
+B0 (900 MHz, 1.111 ns) of this RTL is built in run release-2 by one round of 23 Vt swaps on A0's database after
+the hold swaps, with no route (+13.35 ps at SS in the flow's timer).
 
 The A0 and B0 figures in the table below are those of the RTL of commit 5d1aae2 (runs a0-route-9, a0-clock-1
 and b0-round-2, from one build folder at commit 62c2a86), which had SIGNOFF PASS and carry the starvation
@@ -184,14 +185,12 @@ What is closed
 What is open
 ------------
 
-- A0 and B0 of the RTL of commit dd044e6 are not signed off. `make signoff` from a clean checkout has not been
-  run for it. A0's layout (run a0-route-10) failed signoff's hold in shift mode at FF by 0.3 ps on one
-  `scan_in[0]` path; the hold-swap stage that answers it is in the flow, and signoff's slack check passes on the
-  swapped database (hold +2.4 ps at FF). No full sign-off run has been made on the swapped database, and B0
-  has not been built on it.
-- The estimated time of `make signoff` from a clean checkout with this flow is about 3 h 45 min to A0's GDS
-  (run a0-route-10), a B0 round whose reroute takes about 80 minutes when a cell changes its outline, and the
-  two signoff runs side by side: more than six hours on this machine.
+- A0 and B0 of the RTL of commit dd044e6 are not signed off. `make signoff` in a clean clone of commit
+  2fa3d77 (run release-2) built A0 to GDS (byte for byte as run a0-route-10, with the hold-swap stage's six
+  swaps) and B0's round (23 Vt swaps, no route) in 4 h 09 min, and then failed on the co-simulation's 600 s
+  build time-out; commit 4f00343 raises it. A second call in the same clone found every stage up to date and
+  passed every own script beside its bad input; its two signoff runs had not ended when this was written
+  (runs/release_2.rst). Neither call is one uninterrupted call from a clean checkout.
 - A0 and B0 of the RTL of commit 5d1aae2 have SIGNOFF PASS from one build folder (runs a0-route-9, a0-clock-1,
   b0-round-2) and carry the starvation of finished walks.
 - The plan's 30 ps spread at the `aclk` port registers is not met: 270.7 to 321.3 ps at SS (50.6 ps) in run
