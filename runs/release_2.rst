@@ -85,5 +85,72 @@ own, netlist, SPEF and SDC).
 Sign-off
 --------
 
-Both ``signoff run --record`` calls (-j 6 each, side by side) began at about 15:58 and had not ended when
-this section was written.
+Both ``signoff run --record`` calls (-j 6 each, side by side, signoff 1.6d) began at about 15:58; the second
+``make signoff`` call ended at 17:24 with exit 0 (1 h 51 min)::
+
+    SIGNOFF PASS knitting_smmu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS knitting_smmu_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Lock was not applicable since the clone has no lock beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 (1.156 ns)
+     - B0 (1.111 ns)
+   * - setup, SS
+     - +28.9 ps (``u_slave_port.unmatched_count_q[1]`` to ``u_stall_queue.replay_entry[203]``)
+     - +18.3 ps (``u_lookup.s3_same_prev_id_q`` to ``u_lookup.wait_q[31]``)
+   * - hold, FF, func and shift
+     - +2.4 ps (``u_walk_cache.op_entry_q[69]`` to ``g_walker[2].u_walker.cache_request_table[33]/SI``)
+     - +2.4 ps, the same path
+   * - port skew (aclk, after the mean)
+     - 33.3 ps SS, 33.2 ps TT, 33.9 ps FF (limit 57.8 ps)
+     - the same (limit 55.6 ps)
+   * - clock slew, TT
+     - 22.0 ps
+     - 22.0 ps
+   * - signal slew, SS
+     - 317.5 ps (limit 320 ps)
+     - 317.5 ps
+   * - power, TT
+     - 79.15 mW
+     - 81.40 mW (workload at 1.112 ns)
+   * - IR drop, VDD and VSS
+     - 2.05% and 1.86%
+     - 2.11% and 1.92%
+   * - rtl
+     - 7 of 7 (3,427 of 33,485 compare points on 20,000 random cycles)
+     - 7 of 7
+   * - bench, gatesim, coverage, mutants
+     - 16 of 16, 24 of 24, 99.35% lines and 99.02% branches, 30 of 30 and 20 of 20
+     - the same
+   * - drc, lvs, routing
+     - pass (68 sampled windows; 0 opens of 68,423 nets)
+     - pass
+   * - logic cells, cell area
+     - 56,803, 9,422.5 um2
+     - the same count
+
+runs/signoff.csv holds the figures that ``--record`` wrote, copied from the clone.
+
+After the call
+--------------
+
+Run by hand in the same clone after the call: ``make hold-buffers row-density-final`` (2,929 hold buffers:
+scan shift 1,222, port registers 1,336, functional 371; row density 52.3% on the final database), and
+scripts/scan_arcs on the A0 and B0 shift models (``SCAN ARCS PASS``, 32 of 32 scan ports timed at both
+corners) and on A0's functional models, which it refused (``scan_out[15] has no rising_edge arc related to
+pclk``). The garbled-file case of ``make views-scan-arcs-fails`` was not run. The picture is B0's final
+database (flow/image.py); A0's differs from it in 23 cells' Vt implant only.
+
+.. image:: release_2_b0_final.png
+
+Open
+----
+
+- The requirements' one uninterrupted call from a clean checkout: this run took two. One call would take
+  about 4 h 10 min to the databases and 1 h 50 min more with the co-simulation's new time-outs, about six
+  hours on this machine.
+- The flow's stages read the SDC before the SPEF (run shift-reference-1), unchanged in this layout.

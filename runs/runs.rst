@@ -431,11 +431,11 @@ are estimated from placement. Area is the standard-cell area without macros.
      - shift_reference_1.rst
    * - release-2
      - dd044e6, flow of commit 2fa3d77 (B0 round held to Vt swaps, make signoff in three jobs)
-     - make signoff in a clean clone: first call built A0 to GDS and B0's round, then failed on the co-simulation's build time-out; second call (commit 4f00343) in the same clone: own scripts pass, signoff running
-     - +0.013 for B0 at 1.111 ns after its Vt swaps (flow's timer)
+     - make signoff in a clean clone: first call built A0 to GDS and B0's round, then failed on the co-simulation's build time-out; second call (commit 4f00343) in the same clone: own scripts pass, SIGNOFF PASS for A0 (27 passed) and B0 (28 passed)
+     - +0.029 (A0 at signoff); B0 +0.018 at 1.111 ns at signoff (+0.013 in the flow's timer after its 23 Vt swaps)
      - 0
-     - A0 signoff slack 48 of 48 passed in the second call
+     - +0.0024 at FF for A0 and B0 (signoff, func and shift); 2,929 hold buffers
      - 0
-     - A0 stages byte for byte as run a0-route-10
-     - not measured
+     - A0 stages byte for byte as run a0-route-10; signoff drc, lvs and routing pass for both
+     - 9,422 (signoff cell_area_um2)
      - release_2.rst

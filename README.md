@@ -15,59 +15,45 @@ and D0 a faster speed grade (950 MHz on A0's die and pins).
 The RTL is frozen at commit dd044e6, which mends a starvation of finished walks: the completion register
 took the lowest finished walk engine first, so with more contexts with queues than engines in one TLB set the
 finished walks of the heads that held the oldest ticket of their ARID were never taken, and transactions went
-unanswered (bench `bounds`, case 6, fails on the earlier RTL). **A0 and B0 of this RTL are not signed off.**
-The requirements sign the design off when one `make signoff` from a clean checkout gives SIGNOFF PASS, and no
-such call has passed for this RTL: the release run release-2 built A0 and B0 in a first call that stopped on
-an own script's time-out, and judged them in a second call in the same clone (see What is open).
+unanswered (bench `bounds`, case 6, fails on the earlier RTL).
 
-A0 (865 MHz, 1.156 ns) of this RTL is laid out once, in run a0-route-10 (flow of commit b726fac, `make gds` in
-an empty build folder of a clone, 3 h 41 min): the first detailed route is now a draft for the repair stage's
-extraction (60 min in place of 97), the repair stage reroutes every signal net (78 min), and no clock swap was
-needed (latest port register 33.3 ps after the mean at SS). Its `signoff run` (-j 8) passed 26 checks, among
-them rtl (7 of 7), gatesim (24 of 24), clocks (port skew 33.9 ps at FF against 57.8), drc, lvs, ir (2.05%) and
-power (79.15 mW), and failed one item of slack, hold in shift mode at FF: `scan_in[0]` into
-`u_master_port.read_count_q[143]/SI` at -0.3 ps, 1 of 22,290 endpoints (setup +28.9 ps at SS). A new stage
-(flow/hold_swap.tcl, `make hold-swap`) swaps the port buffers of the scan inputs whose shift hold is under 3
-ps to RVT on the routed database, every wire kept; on run a0-route-10's database it swapped six, and `signoff
-run --only slack` on the swapped and filled database passed 48 of 48 items: setup +28.9 ps at SS, hold +2.4 ps
-at FF (the `scan_in[0]` path +2.6 ps). No full sign-off run has been made on that database.
-runs/a0_route_10.rst has the figures, from that run at commit b726fac and the hold-swap trial on its database
-with the stage of commit c6b6893.
+**A0 and B0 of this RTL have SIGNOFF PASS in run release-2**, from a clean clone with an empty build folder and
+an empty HOME, but in two calls of `make signoff`, not one. The first call, at commit 2fa3d77, built A0 from
+synthesis to GDS and B0's round (4 h 09 min) and stopped when the project's co-simulation build ran past its
+600 s time-out beside the other jobs. Commit 4f00343 raised that time-out and changed no stage input. The
+second call, in the same clone at that commit, found every stage up to date, passed every own script beside
+its bad input, and ran both signoff configurations with `--record` (1 h 51 min). The requirements' one call
+from a clean checkout is therefore still open (see What is open).
 
-B0 (900 MHz, 1.111 ns) of this RTL is built in run release-2 by one round of 23 Vt swaps on A0's database after
-the hold swaps, with no route (+13.35 ps at SS in the flow's timer).
+A0 (865 MHz, 1.156 ns): the flow of commit 2fa3d77 built it byte for byte as run a0-route-10 up to the repaired
+database: the first detailed route is a draft for the repair stage's extraction, the repair stage reroutes
+every signal net, and no clock swap was needed (latest port register 33.3 ps after the mean at SS). The
+hold-swap stage (flow/hold_swap.tcl) then swapped six scan-input port buffers to RVT, every wire kept.
+`signoff run signoff/knitting_smmu.toml` gave **SIGNOFF PASS** (27 passed; lock, frozen, antenna, rebuilt,
+levels, faults and record not applicable): setup +28.9 ps at SS, hold +2.4 ps at FF, port skew 33.9 ps at FF
+(limit 57.8 ps), clock slew 22.0 ps, IR drop 2.05%, power 79.15 mW, 56,803 logic cells.
 
-The A0 and B0 figures in the table below are those of the RTL of commit 5d1aae2 (runs a0-route-9, a0-clock-1
-and b0-round-2, from one build folder at commit 62c2a86), which had SIGNOFF PASS and carry the starvation
-mended in commit dd044e6; they are not a sign-off of this RTL.
+B0 (900 MHz, 1.111 ns): one round (eco/b0_round_1.tcl) on A0's database after the hold swaps, 23 Vt swaps and
+no other change, so no wire moved; the one cell that the Vt-swap move upsized was put back and held.
+`signoff run signoff/knitting_smmu_b0.toml` gave **SIGNOFF PASS** (28 passed; frozen among them, against A0's
+final database): setup +18.3 ps at SS, hold +2.4 ps at FF, port skew 33.9 ps at FF (limit 55.6 ps), IR drop
+2.11%, power 81.40 mW, 23 of 72,319 instances touched and 11.0% SLVT. runs/signoff.csv holds the figures that
+`--record` wrote for both; runs/release_2.rst has the run.
 
 C0 (release 1.1) and D0 (release 1.2) were built from the RTL first frozen at commit 8c44435 and carry
 its five functional defects, which commit 5d1aae2 mends (runs/bounds_1.rst): a local read answer overtaken
 by a later read of its ARID, reads never answered when more contexts miss one TLB set than it has ways,
 write data that waited for AWREADY, hits that waited with 27 to 30 transactions outstanding, and hits that
-issued in cycle 7 or 8 after a sync. Bench `bounds` case 6 was not run on that RTL. They are not rebuilt
-from the mended RTL. `make signoff-c0` and `make signoff-d0` in this checkout would build them from the
-mended RTL; neither has been run. C0's one listed Vt swap (flow/c0/swaps.txt) names a cell of the earlier
-netlist and serves C0 as released at commit 7221e22 (release 1.1).
+issued in cycle 7 or 8 after a sync. They also carry the starvation of finished walks that commit dd044e6
+mends; bench `bounds` case 6 was not run on that RTL. They are not rebuilt from the mended RTL. `make
+signoff-c0` and `make signoff-d0` in this checkout would build them from the mended RTL; neither has been
+run. C0's one listed Vt swap (flow/c0/swaps.txt) names a cell of the earlier netlist and serves C0 as
+released at commit 7221e22 (release 1.1).
 
-![final A0 database of the RTL of commit dd044e6, run a0-route-10](runs/a0_route_10_final.png)
+![final B0 database of the RTL of commit dd044e6, run release-2 (A0's differs only in 23 cells' Vt)](runs/release_2_b0_final.png)
 
-The signed-off A0 and B0 of the RTL of commit 5d1aae2, kept for their figures:
-
-A0 of commit 5d1aae2 (865 MHz, 1.156 ns): run a0-route-9 built that RTL to the routed database with A0's core held at
-2,752 sites by 734 rows, so die and pins are those of the first freeze. Its sign-off run failed clocks on one
-port register clocked 59.3 ps after the mean arrival (limit 5% of the period, 57.8 ps), whose leaf buffer
-hangs on a 160 um wire from its parent. Run a0-clock-1 adds a stage on the routed database
-(flow/clock_swap.tcl): the leaf buffers of port registers more than 40 ps late, and the two branch buffers
-above each, ten in all, swapped to SLVT with every wire kept. `signoff run signoff/knitting_smmu.toml` then
-gave **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable), with
-setup +26.1 ps at SS, hold +4.2 ps at FF and port skew 52.3 ps at FF.
-
-B0 of commit 5d1aae2 (900 MHz, 1.111 ns): one ECO round on that routed A0 database (eco/b0_round_1.tcl, eco/b0_swap.tcl),
-15 Vt swaps and no other change, so no wire moved (run b0-round-2). `signoff run
-signoff/knitting_smmu_b0.toml` gave **SIGNOFF PASS**, with setup +11.8 ps at SS, hold +4.2 ps at FF and port skew 52.3 ps at FF (limit 55.6 ps),
-15 of 72,424 instances touched and 8.4% SLVT. runs/signoff.csv holds the figures that `--record` wrote for
-both.
+The A0 and B0 of the RTL of commit 5d1aae2 (runs a0-route-9, a0-clock-1 and b0-round-2) also had SIGNOFF PASS
+and carry the starvation of finished walks; runs/a0_clock_1.rst and runs/b0_round_2.rst keep their figures.
 
 Releases. Release 1.0 (commit 46628ff) was A0 and B0 of the RTL of commit 8c44435, both SIGNOFF PASS from a
 clean clone (runs/release_1.rst, runs/release_1b.rst); this build of the mended RTL replaces it. Release 1.1
@@ -114,40 +100,38 @@ freeze, a B0 trial on the detailed-routed A0 database of run a0-route-5, with ex
 Targets and results
 -------------------
 
-Each figure names the run that made it. The A0 and B0 columns are of the RTL of commit 5d1aae2, which carries
-the starvation that commit dd044e6 mends; the A0 of commit dd044e6 (run a0-route-10) is not signed off and its
-figures are in runs/a0_route_10.rst. Run a0-route-9 is the
-A0 flow to the repaired database (flow of commit 3771639), run a0-clock-1 its clock swaps, fill, GDS and
-sign-off, and run b0-round-2 the B0 round on it, all at commit 62c2a86. C0 and D0 are of the RTL of commit
-8c44435: run c0-route-1 (C0, built again byte for byte from a clean clone of release 1.1 in run release-1-1)
-and run release-1-2 (D0, from a clean clone of release 1.2). Figures that rest on the typical-only SRAM
-views are estimates.
+Each figure names the run that made it. The A0 and B0 columns are of the RTL of commit dd044e6, from run
+release-2 (flow of commit 2fa3d77; sign-off at commit 4f00343) unless a row names another run; the stages up
+to the repaired database equal run a0-route-10's byte for byte, so that run's stage figures
+(runs/a0_route_10.rst) are this layout's. C0 and D0 are of the RTL of commit 8c44435: run c0-route-1 (C0,
+built again byte for byte from a clean clone of release 1.1 in run release-1-1) and run release-1-2 (D0, from a
+clean clone of release 1.2). Figures that rest on the typical-only SRAM views are estimates.
 
 | target | specification | A0 | B0 | C0 (RTL 8c44435) | D0 (RTL 8c44435) | run |
 |---|---|---|---|---|---|---|
 | hit throughput | at least 98 per 100 cycles | 100 | 100 at 1.111 ns | 100 | 100 at 1.052 ns | signoff bench and goals, bench `workload` |
 | hit latency | at most 6 cycles | 6 | 6 | 6 | 6 | bench `workload` |
-| bench runs | all pass | 12 of 12 on the RTL; gatesim 24 of 24 on the final netlist | gatesim 24 of 24 on the B0 final netlist | 11 of 11 on that RTL; gatesim 22 of 22 | gatesim 22 of 22 | signoff bench and gatesim |
-| line and branch coverage | 90% | 99.35% lines (1,689 of 1,700), 99.02% branches (808 of 816) | same RTL | 99.3% and 99.0% on that RTL | same as C0 | signoff coverage, run a0-clock-1 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, control 20 of 20 | same RTL | 30 of 30, 20 of 20 on that RTL | same as C0 | signoff mutants, run a0-clock-1 |
-| cells | about 50,000 | 56,696 logic cells at NUM_WALKERS 6, about 13% over | same netlist | 56,088 (A0's netlist of that RTL) | 16,284.9 um2 of cells, synthesis at 1.052 ns | signoff size; sizing in runs/a0_sizing.rst |
-| aclk period | 1.156 ns (A0), 1.111 ns (B0, C0), 1.052 ns (D0) | met in func and shift at SS, TT and FF, +26.1 ps at SS | met in func and shift at SS, TT and FF, +11.8 ps at SS | met, +6.7 ps at SS | met, +20.8 ps at SS; not signed off (rtl, frozen) | signoff slack |
-| hold | clean at both corners | +4.2 ps at FF (shift, a `scan_in` path); +5.4 ps in func | +4.2 ps at FF (shift), +5.4 ps in func | +4.2 ps at FF | +3.5 ps at FF | signoff slack |
-| hold buffers | reported | 3,148: scan shift 1,537, port registers 1,055, functional 556 (10 ps margin) | A0's | 2,716 (5 ps margin) | 2,615 (5 ps margin) | scripts/hold_buffers.tcl, run a0-route-9 |
-| instances touched by ECO | at most 3% of A0's over all rounds (B0) | | 15 of 72,424 (0.02%), 15 Vt swaps in round 1 | own implementation | own implementation | scripts/eco_touched, run b0-round-2 |
-| SLVT share | at most 28% (20% planned in A0) | 8.4% (5,608 of 66,725) | 8.4% (5,623 of 66,725) | 7.7% | 12.6% | scripts/slvt_share |
+| bench runs | all pass | 16 of 16 on the RTL; gatesim 24 of 24 on the final netlist | gatesim 24 of 24 on the B0 final netlist | 11 of 11 on that RTL; gatesim 22 of 22 | gatesim 22 of 22 | signoff bench and gatesim |
+| line and branch coverage | 90% | 99.35% lines (1,689 of 1,700), 99.02% branches (811 of 819) | same RTL | 99.3% and 99.0% on that RTL | same as C0 | signoff coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, control 20 of 20 | same RTL | 30 of 30, 20 of 20 on that RTL | same as C0 | signoff mutants |
+| cells | about 50,000 | 56,803 logic cells at NUM_WALKERS 6, about 14% over | same netlist | 56,088 (A0's netlist of that RTL) | 16,284.9 um2 of cells, synthesis at 1.052 ns | signoff size; sizing in runs/a0_sizing.rst |
+| aclk period | 1.156 ns (A0), 1.111 ns (B0, C0), 1.052 ns (D0) | met in func and shift at SS, TT and FF, +28.9 ps at SS | met in func and shift at SS, TT and FF, +18.3 ps at SS | met, +6.7 ps at SS | met, +20.8 ps at SS; not signed off (rtl, frozen) | signoff slack |
+| hold | clean at both corners | +2.4 ps at FF in func and shift (a walker's scan input); the `scan_in` paths after the hold swaps pass | +2.4 ps at FF, the same path | +4.2 ps at FF | +3.5 ps at FF | signoff slack |
+| hold buffers | reported | 2,929: scan shift 1,222, port registers 1,336, functional 371 (5 ps margin), and six scan-input port buffers swapped to RVT | A0's | 2,716 (5 ps margin) | 2,615 (5 ps margin) | scripts/hold_buffers.tcl on the final database of run release-2 |
+| instances touched by ECO | at most 3% of A0's over all rounds (B0) | | 23 of 72,319 (0.03%), 23 Vt swaps in round 1 | own implementation | own implementation | scripts/eco_touched, run release-2 |
+| SLVT share | at most 28% (20% planned in A0) | 11.0% (7,314 of 66,620) | 11.0% (7,337 of 66,620) | 7.7% | 12.6% | scripts/slvt_share, run release-2 |
 | die area | at most 28,500 um2 (C0), 30,968 um2 (D0) | 30,968 um2 | 30,968 um2 | 28,461.4 um2 | 30,968 um2, A0's | signoff goals |
 | outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | unchanged (signoff frozen) | core 142.290 x 189.810 um (1.334) | A0's die, core and pins | runs/a0_route_9.rst, runs/c0_route_1.rst |
-| utilization | 56% at the floorplan (A0); a result in C0 | 56.3% at the floorplan | unchanged | 61.1% at the floorplan | 59% at placement | runs/a0_route_9.rst |
-| row density between the macro keep-outs | about 61% planned in C0 | 49.1% at placement, 52.5% on the final database | unchanged | 56.1% at placement, 59.8% final | 49.0% at placement, 52.3% final | scripts/row_density.tcl |
-| static IR drop | 3% per rail | 2.05% on VDD, 1.86% on VSS | 2.12% on VDD, 1.92% on VSS | 2.13% | 2.21% | signoff ir |
-| power | reported | 79.1 mW at the typical corner, workload at 1.156 ns | 81.4 mW at the typical corner, workload at 1.111 ns (the bench rounds it to 1.112 ns) | 80.9 mW at 1.111 ns | 84.7 mW at 1.052 ns | signoff power, on the SRAMs' locked figures |
-| DRC, LVS, antennas | clean | no router marker after detailed route (5 passes) and after the repair stage's reroute (6 passes); signoff drc passes on the deck's 68 sampled windows; lvs and routing find no open net; signoff has no antenna rules for the kit, and the flow's check_antennas finds none | A0's routed nets (no route in the round); signoff drc, lvs and routing pass | clean (signoff drc, lvs, routing) | clean (signoff drc, lvs, routing) | runs/a0_route_9.rst, runs/a0_clock_1.rst, runs/b0_round_2.rst |
-| clock slew | 60 ps | 22.2 ps at TT (signoff clocks) | 22.2 ps at TT (signoff clocks) | met | met | signoff clocks |
-| signal slew | 320 ps | met (signoff electrical; 293.9 ps at SS); the repair stage buffered 9 nets that were over on the routed database | met (signoff electrical; 293.9 ps at SS) | met | met | signoff electrical |
-| scan | 16 chains | 16 chains (15 of 701 or 702 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist; the shift models time 32 of 32 scan ports at both corners | the shift models time 32 of 32 scan ports at both corners | 16 chains, all shift | 16 chains, all shift | scripts/scan_shift, scripts/scan_arcs |
-| SRAM clock pins | balanced against their flip-flops (30 ps) | -9.8 to +19.0 ps at SS, -12.7 to +10.7 ps at FF | A0's tree and wires | -14.8 to +27.6 ps | -10.9 to +20.7 ps at SS | scripts/clock_skew.tcl on the extraction of the hand-off views |
-| aclk port registers | the plan's 30 ps spread at every stepping; signoff's clocks check: within 5% of the period of the mean arrival at every corner | spread 57.4 ps at SS (267.2 to 324.6 ps), unmet; 40.4 ps at SS, 46.3 ps at TT, 52.3 ps at FF after the mean (limit 57.8 ps) | A0's tree: spread 57.4 ps at SS, unmet; 52.3 ps at FF after the mean (limit 55.6 ps) | spread 61.9 ps at SS, unmet; signoff clocks passes | spread 58.0 ps at SS, unmet, a listed miss; signoff clocks passes | signoff clocks, scripts/clock_skew.tcl, run a0-clock-1 |
+| utilization | 56% at the floorplan (A0); a result in C0 | 56.3% at the floorplan | unchanged | 61.1% at the floorplan | 59% at placement | runs/a0_route_10.rst |
+| row density between the macro keep-outs | about 61% planned in C0 | 48.9% at placement (run a0-route-10), 52.3% on the final database | unchanged | 56.1% at placement, 59.8% final | 49.0% at placement, 52.3% final | scripts/row_density.tcl |
+| static IR drop | 3% per rail | 2.05% on VDD, 1.86% on VSS | 2.11% on VDD, 1.92% on VSS | 2.13% | 2.21% | signoff ir |
+| power | reported | 79.15 mW at the typical corner, workload at 1.156 ns | 81.40 mW at the typical corner, workload at 1.111 ns (the bench rounds it to 1.112 ns) | 80.9 mW at 1.111 ns | 84.7 mW at 1.052 ns | signoff power, on the SRAMs' locked figures |
+| DRC, LVS, antennas | clean | no router marker after the repair stage's reroute of every signal net (7 passes; the draft route before it ran 2 passes and is used only for extraction); signoff drc passes on the deck's 68 sampled windows; lvs and routing find no open net; signoff has no antenna rules for the kit, and the flow's check_antennas finds none | A0's routed nets (no route in the round); signoff drc, lvs and routing pass | clean (signoff drc, lvs, routing) | clean (signoff drc, lvs, routing) | runs/a0_route_10.rst, runs/release_2.rst |
+| clock slew | 60 ps | 22.0 ps at TT (signoff clocks) | 22.0 ps at TT (signoff clocks) | met | met | signoff clocks |
+| signal slew | 320 ps | met (signoff electrical; 317.5 ps at SS); the repair stage, with 10% of slew margin on the draft route's extraction, added 4 buffers for 6 pins (run a0-route-10) | met (signoff electrical; 317.5 ps at SS) | met | met | signoff electrical |
+| scan | 16 chains | 16 chains (15 of 701 or 702 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist; the shift models time 32 of 32 scan ports at both corners | all 16 chains shift; the shift models time 32 of 32 scan ports at both corners | 16 chains, all shift | 16 chains, all shift | scripts/scan_shift, scripts/scan_arcs |
+| SRAM clock pins | balanced against their flip-flops (30 ps) | -13.5 to +20.3 ps at SS, -9.7 to +11.1 ps at FF | A0's tree and wires | -14.8 to +27.6 ps | -10.9 to +20.7 ps at SS | scripts/clock_skew.tcl on the extraction of the hand-off views |
+| aclk port registers | the plan's 30 ps spread at every stepping; signoff's clocks check: within 5% of the period of the mean arrival at every corner | spread 50.6 ps at SS (270.7 to 321.3 ps), unmet; 33.3 ps at SS, 33.2 ps at TT, 33.9 ps at FF after the mean (limit 57.8 ps) | A0's tree: spread 50.6 ps at SS, unmet; 33.9 ps at FF after the mean (limit 55.6 ps) | spread 61.9 ps at SS, unmet; signoff clocks passes | spread 58.0 ps at SS, unmet, a listed miss; signoff clocks passes | signoff clocks, scripts/clock_skew.tcl |
 
 What is closed
 --------------
@@ -164,14 +148,14 @@ What is closed
   GDS, all as the project's own Tcl stages (flow/). In run a0-route-10 the draft route ran the router's
   passes 0 and 1 (2,833 markers left), and the repair stage's reroute of all 68,084 signal nets after a real
   repair (9 cells) converged to no marker in seven passes.
-- A0 sign-off: SIGNOFF PASS on the final database of run a0-clock-1, with the project's own scripts passing
-  beside the bad input that each must refuse: scan shift through all 16 chains, clock skew at the SRAM clock
-  pins, the SLVT share, the co-simulation of the netlist against the RTL, and the scan arcs of the shift
-  models.
-- B0 sign-off: one ECO round of 15 Vt swaps, with no route, since every ASAP7 cell has the same outline and
-  pin shapes in its three Vt flavors; SIGNOFF PASS for `knitting_smmu_b0` at 1.111 ns, with frozen logic, tree,
-  pins and outline against A0's final database, 15 of 72,424 instances touched (scripts/eco_touched, which
-  refuses a 4% resize) and SLVT 8.4% (run b0-round-2).
+- A0 sign-off of the RTL of commit dd044e6: SIGNOFF PASS on the final database of run release-2, with the
+  project's own scripts passing beside the bad input that each must refuse: scan shift through all 16 chains,
+  clock skew at the SRAM clock pins, the SLVT share, the co-simulation of the netlist against the RTL
+  (400,000 cycles), and the scan arcs of the shift models (run by hand after the call on its views).
+- B0 sign-off of that RTL: one ECO round of 23 Vt swaps, with no route, since every ASAP7 cell has the same
+  outline and pin shapes in its three Vt flavors; SIGNOFF PASS for `knitting_smmu_b0` at 1.111 ns, with
+  frozen logic, tree, pins and outline against A0's final database, 23 of 72,319 instances touched
+  (scripts/eco_touched, which refuses a 4% resize) and SLVT 11.0% (run release-2).
 - Hand-off views for A0 and B0 (`make handoff`): GDS, abstract LEF, netlist, SPEF, Liberty per corner for
   func and for shift, and SDC for both modes; the shift models time all 32 scan ports on their chain's clock
   at both corners, and the functional models and a garbled file are refused.
@@ -185,16 +169,13 @@ What is closed
 What is open
 ------------
 
-- A0 and B0 of the RTL of commit dd044e6 are not signed off. `make signoff` in a clean clone of commit
-  2fa3d77 (run release-2) built A0 to GDS (byte for byte as run a0-route-10, with the hold-swap stage's six
-  swaps) and B0's round (23 Vt swaps, no route) in 4 h 09 min, and then failed on the co-simulation's 600 s
-  build time-out; commit 4f00343 raises it. A second call in the same clone found every stage up to date and
-  passed every own script beside its bad input; its two signoff runs had not ended when this was written
-  (runs/release_2.rst). Neither call is one uninterrupted call from a clean checkout.
-- A0 and B0 of the RTL of commit 5d1aae2 have SIGNOFF PASS from one build folder (runs a0-route-9, a0-clock-1,
-  b0-round-2) and carry the starvation of finished walks.
+- One uninterrupted `make signoff` from a clean checkout has not passed for this RTL. Run release-2 passed in
+  two calls in one clean clone: the first (commit 2fa3d77, 4 h 09 min) built every database and stopped on the
+  co-simulation's 600 s build time-out, which the build passed under the target's three jobs (700 s in the
+  second call); the second (commit 4f00343, which raises the time-outs and changes no stage input) judged them
+  in 1 h 51 min. One call would take about six hours on this machine.
 - The plan's 30 ps spread at the `aclk` port registers is not met: 270.7 to 321.3 ps at SS (50.6 ps) in run
-  a0-route-10, and 267.2 to 324.6 ps (57.4 ps) in A0 of commit 5d1aae2, whose port skew at FF was 52.3 ps
+  release-2 (A0 and B0 share the tree), and 267.2 to 324.6 ps (57.4 ps) in A0 of commit 5d1aae2, whose port skew at FF was 52.3 ps
   against A0's 57.8 ps and B0's 55.6 ps. There the late registers hung on leaf buffers about 160 um from their
   parent branch, and the wire keeps its delay at every corner, so Vt swaps gained less at FF than at SS (run
   a0-clock-1). A tree with those leaves nearer their parent, or a repeater on that wire, needs a new route and
@@ -206,16 +187,8 @@ What is open
   reference register behind a clock gate that signoff counts and the flow's timer, under the shift case
   analysis, does not (run shift-reference-1). The stages are not changed in this layout; reading the SPEF
   first is open, and the functional constraints and the slow corner were not probed.
-- B0's round on run a0-route-10's database (before the hold swaps) resized 25 cells for -16.1 ps at SS, 24 of
-  them by Vt swaps and one upsized, which started a full reroute; it was stopped during that route. Since
-  commit 2fa3d77 the round puts a cell that the Vt-swap move upsizes back to its master, holds it, and runs
-  the swaps again, so sizing, buffering and a reroute come only where Vt swaps leave less than 5 ps. On the
-  hold-swapped database of run a0-route-10 that round made 23 Vt swaps and no outline change, +13.35 ps at SS
-  at 1.111 ns in the flow's timer, in 4 minutes with no route (a trial by hand; no B0 database was written).
-- Of the own scripts, run a0-route-10's database passed scan shift (16 chains; the cut chain refused), clock
-  skew (SRAM clock pins -13.5 to +20.3 ps at SS; the mis-clocked SRAM refused), SLVT share (11.0%, 7,314 of
-  66,620; the heavy case refused), the floorplan and constrained checks and xprop; the co-simulation against
-  the RTL and the views' scan arcs were not run on it.
+- The hold margin of this layout is thin: +2.4 ps at FF in func and shift (signoff, run release-2), on a
+  walker's scan input; the hold-swap stage takes only paths from the scan inputs.
 - Under `constraints/shift.sdc`, whose case analysis holds `scan_en` at 1 on the port, OpenSTA turns off the
   clock arc of every ICG cell, so the 1,916 scan inputs of the flip-flops behind the 71 clock gates (and
   `scan_out[10]`, `scan_out[12]`) are unclocked in shift mode, and signoff's shift-mode timing, which reads
@@ -225,8 +198,8 @@ What is open
 - C0 and D0 carry the five defects of the RTL of commit 8c44435 and are not rebuilt from the mended RTL;
   bench `bounds` case 6 was not run on that RTL.
 - Three sign-off items are open in `signoff/pending`, all tool rows: `knitting_smmu_c0:rtl`,
-  `knitting_smmu_d0:rtl` and `knitting_smmu_d0:frozen`. None was tried again this time, since neither C0
-  nor D0 was rebuilt.
+  `knitting_smmu_d0:rtl` and `knitting_smmu_d0:frozen`. None was tried again this time: neither C0 nor D0
+  was rebuilt, and their databases are no longer on this machine.
   - C0 rtl: the check leaves registers unpartnered whose names are the same in the RTL and the netlist
     (`u_regs.state`, `u_master_port.read_total_q`), and then reports `drain_start`, which is decoded from
     `u_regs.state`, as differing; on B0's netlist of the same logic it partnered them and passed
