@@ -439,3 +439,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - A0 stages byte for byte as run a0-route-10; signoff drc, lvs and routing pass for both
      - 9,422 (signoff cell_area_um2)
      - release_2.rst
+   * - sdc-order-1
+     - dd044e6 (final database of run release-2)
+     - a probe of the func constraints at SS and FF and the shift constraints at SS, the SDC read before and after the SPEF
+     - +0.029 both orders (register to register); input ports 0.010 worse and output ports 0.010 better with the SDC first
+     - not timed
+     - +0.0009 (input port, SDC first) and +0.0024 (SPEF first, as signoff) at FF, func
+     - not run
+     - not run
+     - not measured
+     - sdc_order_1.rst

@@ -185,8 +185,12 @@ What is open
   at FF that put the `aclk` reference 11.0 ps early and read the `scan_in[0]` hold path at -9.9 ps where
   signoff read -0.3 ps; with the SPEF read first the same path reads +1.2 ps, and the rest of the gap is a
   reference register behind a clock gate that signoff counts and the flow's timer, under the shift case
-  analysis, does not (run shift-reference-1). The stages are not changed in this layout; reading the SPEF
-  first is open, and the functional constraints and the slow corner were not probed.
+  analysis, does not (run shift-reference-1). Under the functional constraints on the final database of
+  run release-2, the SDC-first order reads every input port path 10.4 ps worse at SS and 5.1 ps worse at FF,
+  and every output port path better by the same amounts; register-to-register paths do not move, and the
+  SPEF-first order gives signoff's worst hold path and figure, +2.4 ps (run sdc-order-1). No miss is hidden
+  on this layout; the flow may have added input hold buffers that signoff's order would not need (not
+  counted). The stages are not changed in this layout; reading the SPEF first is open.
 - The hold margin of this layout is thin: +2.4 ps at FF in func and shift (signoff, run release-2), on a
   walker's scan input; the hold-swap stage takes only paths from the scan inputs.
 - Under `constraints/shift.sdc`, whose case analysis holds `scan_en` at 1 on the port, OpenSTA turns off the
