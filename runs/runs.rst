@@ -449,3 +449,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - not run
      - not measured
      - sdc_order_1.rst
+   * - release-3
+     - dd044e6, flow of commit eecc743 (stage inputs as run release-2)
+     - one make signoff in a clean clone with an empty HOME, 4 h 41 min, exit 0: own scripts pass, SIGNOFF PASS for A0 (27 passed) and B0 (28 passed)
+     - +0.029 (A0 at signoff); B0 +0.018 at 1.111 ns
+     - 0
+     - +0.0024 at FF for A0 and B0 (signoff, func and shift)
+     - 0
+     - every stage byte for byte as run release-2 (GDS apart from header dates); signoff drc, lvs and routing pass for both
+     - 9,422 (signoff cell_area_um2)
+     - release_3.rst

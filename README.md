@@ -17,15 +17,14 @@ took the lowest finished walk engine first, so with more contexts with queues th
 finished walks of the heads that held the oldest ticket of their ARID were never taken, and transactions went
 unanswered (bench `bounds`, case 6, fails on the earlier RTL).
 
-**A0 and B0 of this RTL have SIGNOFF PASS in run release-2**, from a clean clone with an empty build folder and
-an empty HOME, but in two calls of `make signoff`, not one. The first call, at commit 2fa3d77, built A0 from
-synthesis to GDS and B0's round (4 h 09 min) and stopped when the project's co-simulation build ran past its
-600 s time-out beside the other jobs. Commit 4f00343 raised that time-out and changed no stage input. The
-second call, in the same clone at that commit, found every stage up to date, passed every own script beside
-its bad input, and ran both signoff configurations with `--record` (1 h 51 min). The requirements' one call
-from a clean checkout is therefore still open (see What is open).
+**A0 and B0 of this RTL are signed off: one `make signoff` from a clean clone of commit eecc743, with an
+empty build folder and an empty HOME, gave SIGNOFF PASS for both (run release-3, 4 h 41 min, exit status 0).**
+It built A0 and B0 from synthesis to GDS, passed every own script beside its bad input, and ran both signoff
+configurations with `--record`. Its stages equal those of run release-2 byte for byte (placement, tree,
+repaired and final databases, netlists; the GDS apart from its header dates), and every recorded figure is
+release-2's, which had passed in two calls.
 
-A0 (865 MHz, 1.156 ns): the flow of commit 2fa3d77 built it byte for byte as run a0-route-10 up to the repaired
+A0 (865 MHz, 1.156 ns): the flow of commit 2fa3d77 builds it byte for byte as run a0-route-10 up to the repaired
 database: the first detailed route is a draft for the repair stage's extraction, the repair stage reroutes
 every signal net, and no clock swap was needed (latest port register 33.3 ps after the mean at SS). The
 hold-swap stage (flow/hold_swap.tcl) then swapped six scan-input port buffers to RVT, every wire kept.
@@ -38,7 +37,8 @@ no other change, so no wire moved; the one cell that the Vt-swap move upsized wa
 `signoff run signoff/knitting_smmu_b0.toml` gave **SIGNOFF PASS** (28 passed; frozen among them, against A0's
 final database): setup +18.3 ps at SS, hold +2.4 ps at FF, port skew 33.9 ps at FF (limit 55.6 ps), IR drop
 2.11%, power 81.40 mW, 23 of 72,319 instances touched and 11.0% SLVT. runs/signoff.csv holds the figures that
-`--record` wrote for both; runs/release_2.rst has the run.
+`--record` wrote for both (unchanged by run release-3); runs/release_3.rst has the run, and runs/release_2.rst
+the earlier two-call run of the same layout.
 
 C0 (release 1.1) and D0 (release 1.2) were built from the RTL first frozen at commit 8c44435 and carry
 its five functional defects, which commit 5d1aae2 mends (runs/bounds_1.rst): a local read answer overtaken
@@ -50,7 +50,7 @@ signoff-c0` and `make signoff-d0` in this checkout would build them from the men
 run. C0's one listed Vt swap (flow/c0/swaps.txt) names a cell of the earlier netlist and serves C0 as
 released at commit 7221e22 (release 1.1).
 
-![final B0 database of the RTL of commit dd044e6, run release-2 (A0's differs only in 23 cells' Vt)](runs/release_2_b0_final.png)
+![final B0 database of the RTL of commit dd044e6, runs release-2 and release-3, whose pictures are equal byte for byte (A0's differs only in 23 cells' Vt)](runs/release_2_b0_final.png)
 
 The A0 and B0 of the RTL of commit 5d1aae2 (runs a0-route-9, a0-clock-1 and b0-round-2) also had SIGNOFF PASS
 and carry the starvation of finished walks; runs/a0_clock_1.rst and runs/b0_round_2.rst keep their figures.
@@ -101,7 +101,9 @@ Targets and results
 -------------------
 
 Each figure names the run that made it. The A0 and B0 columns are of the RTL of commit dd044e6, from run
-release-2 (flow of commit 2fa3d77; sign-off at commit 4f00343) unless a row names another run; the stages up
+release-3 (one `make signoff` in a clean clone of commit eecc743) unless a row names another run; run
+release-2 (flow of commit 2fa3d77, sign-off at commit 4f00343) gave the same layout and every recorded figure
+the same, and the rows that name it were measured on its equal database; the stages up
 to the repaired database equal run a0-route-10's byte for byte, so that run's stage figures
 (runs/a0_route_10.rst) are this layout's. C0 and D0 are of the RTL of commit 8c44435: run c0-route-1 (C0,
 built again byte for byte from a clean clone of release 1.1 in run release-1-1) and run release-1-2 (D0, from a
@@ -118,15 +120,15 @@ clean clone of release 1.2). Figures that rest on the typical-only SRAM views ar
 | aclk period | 1.156 ns (A0), 1.111 ns (B0, C0), 1.052 ns (D0) | met in func and shift at SS, TT and FF, +28.9 ps at SS | met in func and shift at SS, TT and FF, +18.3 ps at SS | met, +6.7 ps at SS | met, +20.8 ps at SS; not signed off (rtl, frozen) | signoff slack |
 | hold | clean at both corners | +2.4 ps at FF in func and shift (a walker's scan input); the `scan_in` paths after the hold swaps pass | +2.4 ps at FF, the same path | +4.2 ps at FF | +3.5 ps at FF | signoff slack |
 | hold buffers | reported | 2,929: scan shift 1,222, port registers 1,336, functional 371 (5 ps margin), and six scan-input port buffers swapped to RVT | A0's | 2,716 (5 ps margin) | 2,615 (5 ps margin) | scripts/hold_buffers.tcl on the final database of run release-2 |
-| instances touched by ECO | at most 3% of A0's over all rounds (B0) | | 23 of 72,319 (0.03%), 23 Vt swaps in round 1 | own implementation | own implementation | scripts/eco_touched, run release-2 |
-| SLVT share | at most 28% (20% planned in A0) | 11.0% (7,314 of 66,620) | 11.0% (7,337 of 66,620) | 7.7% | 12.6% | scripts/slvt_share, run release-2 |
+| instances touched by ECO | at most 3% of A0's over all rounds (B0) | | 23 of 72,319 (0.03%), 23 Vt swaps in round 1 | own implementation | own implementation | scripts/eco_touched, run release-3 |
+| SLVT share | at most 28% (20% planned in A0) | 11.0% (7,314 of 66,620) | 11.0% (7,337 of 66,620) | 7.7% | 12.6% | scripts/slvt_share, run release-3 |
 | die area | at most 28,500 um2 (C0), 30,968 um2 (D0) | 30,968 um2 | 30,968 um2 | 28,461.4 um2 | 30,968 um2, A0's | signoff goals |
 | outline | 4:3, west and east long | die 152.928 x 202.500 um, core 148.608 x 198.180 um (1.334) | unchanged (signoff frozen) | core 142.290 x 189.810 um (1.334) | A0's die, core and pins | runs/a0_route_9.rst, runs/c0_route_1.rst |
 | utilization | 56% at the floorplan (A0); a result in C0 | 56.3% at the floorplan | unchanged | 61.1% at the floorplan | 59% at placement | runs/a0_route_10.rst |
 | row density between the macro keep-outs | about 61% planned in C0 | 48.9% at placement (run a0-route-10), 52.3% on the final database | unchanged | 56.1% at placement, 59.8% final | 49.0% at placement, 52.3% final | scripts/row_density.tcl |
 | static IR drop | 3% per rail | 2.05% on VDD, 1.86% on VSS | 2.11% on VDD, 1.92% on VSS | 2.13% | 2.21% | signoff ir |
 | power | reported | 79.15 mW at the typical corner, workload at 1.156 ns | 81.40 mW at the typical corner, workload at 1.111 ns (the bench rounds it to 1.112 ns) | 80.9 mW at 1.111 ns | 84.7 mW at 1.052 ns | signoff power, on the SRAMs' locked figures |
-| DRC, LVS, antennas | clean | no router marker after the repair stage's reroute of every signal net (7 passes; the draft route before it ran 2 passes and is used only for extraction); signoff drc passes on the deck's 68 sampled windows; lvs and routing find no open net; signoff has no antenna rules for the kit, and the flow's check_antennas finds none | A0's routed nets (no route in the round); signoff drc, lvs and routing pass | clean (signoff drc, lvs, routing) | clean (signoff drc, lvs, routing) | runs/a0_route_10.rst, runs/release_2.rst |
+| DRC, LVS, antennas | clean | no router marker after the repair stage's reroute of every signal net (7 passes; the draft route before it ran 2 passes and is used only for extraction); signoff drc passes on the deck's 68 sampled windows; lvs and routing find no open net; signoff has no antenna rules for the kit, and the flow's check_antennas finds none | A0's routed nets (no route in the round); signoff drc, lvs and routing pass | clean (signoff drc, lvs, routing) | clean (signoff drc, lvs, routing) | runs/a0_route_10.rst, runs/release_3.rst |
 | clock slew | 60 ps | 22.0 ps at TT (signoff clocks) | 22.0 ps at TT (signoff clocks) | met | met | signoff clocks |
 | signal slew | 320 ps | met (signoff electrical; 317.5 ps at SS); the repair stage, with 10% of slew margin on the draft route's extraction, added 4 buffers for 6 pins (run a0-route-10) | met (signoff electrical; 317.5 ps at SS) | met | met | signoff electrical |
 | scan | 16 chains | 16 chains (15 of 701 or 702 aclk flip-flops, 1 of 90 pclk); all shift on the final netlist; the shift models time 32 of 32 scan ports at both corners | all 16 chains shift; the shift models time 32 of 32 scan ports at both corners | 16 chains, all shift | 16 chains, all shift | scripts/scan_shift, scripts/scan_arcs |
@@ -148,14 +150,15 @@ What is closed
   GDS, all as the project's own Tcl stages (flow/). In run a0-route-10 the draft route ran the router's
   passes 0 and 1 (2,833 markers left), and the repair stage's reroute of all 68,084 signal nets after a real
   repair (9 cells) converged to no marker in seven passes.
-- A0 sign-off of the RTL of commit dd044e6: SIGNOFF PASS on the final database of run release-2, with the
+- One `make signoff` from a clean checkout: SIGNOFF PASS for A0 and B0 (run release-3, 4 h 41 min).
+- A0 sign-off of the RTL of commit dd044e6: SIGNOFF PASS on the final database of run release-3, with the
   project's own scripts passing beside the bad input that each must refuse: scan shift through all 16 chains,
   clock skew at the SRAM clock pins, the SLVT share, the co-simulation of the netlist against the RTL
-  (400,000 cycles), and the scan arcs of the shift models (run by hand after the call on its views).
+  (400,000 cycles), and the scan arcs of the shift models (run by hand on the views of run release-2).
 - B0 sign-off of that RTL: one ECO round of 23 Vt swaps, with no route, since every ASAP7 cell has the same
   outline and pin shapes in its three Vt flavors; SIGNOFF PASS for `knitting_smmu_b0` at 1.111 ns, with
   frozen logic, tree, pins and outline against A0's final database, 23 of 72,319 instances touched
-  (scripts/eco_touched, which refuses a 4% resize) and SLVT 11.0% (run release-2).
+  (scripts/eco_touched, which refuses a 4% resize) and SLVT 11.0% (run release-3).
 - Hand-off views for A0 and B0 (`make handoff`): GDS, abstract LEF, netlist, SPEF, Liberty per corner for
   func and for shift, and SDC for both modes; the shift models time all 32 scan ports on their chain's clock
   at both corners, and the functional models and a garbled file are refused.
@@ -169,11 +172,6 @@ What is closed
 What is open
 ------------
 
-- One uninterrupted `make signoff` from a clean checkout has not passed for this RTL. Run release-2 passed in
-  two calls in one clean clone: the first (commit 2fa3d77, 4 h 09 min) built every database and stopped on the
-  co-simulation's 600 s build time-out, which the build passed under the target's three jobs (700 s in the
-  second call); the second (commit 4f00343, which raises the time-outs and changes no stage input) judged them
-  in 1 h 51 min. One call would take about six hours on this machine.
 - The plan's 30 ps spread at the `aclk` port registers is not met: 270.7 to 321.3 ps at SS (50.6 ps) in run
   release-2 (A0 and B0 share the tree), and 267.2 to 324.6 ps (57.4 ps) in A0 of commit 5d1aae2, whose port skew at FF was 52.3 ps
   against A0's 57.8 ps and B0's 55.6 ps. There the late registers hung on leaf buffers about 160 um from their
@@ -191,7 +189,7 @@ What is open
   SPEF-first order gives signoff's worst hold path and figure, +2.4 ps (run sdc-order-1). No miss is hidden
   on this layout; the flow may have added input hold buffers that signoff's order would not need (not
   counted). The stages are not changed in this layout; reading the SPEF first is open.
-- The hold margin of this layout is thin: +2.4 ps at FF in func and shift (signoff, run release-2), on a
+- The hold margin of this layout is thin: +2.4 ps at FF in func and shift (signoff, runs release-2 and release-3), on a
   walker's scan input; the hold-swap stage takes only paths from the scan inputs.
 - Under `constraints/shift.sdc`, whose case analysis holds `scan_en` at 1 on the port, OpenSTA turns off the
   clock arc of every ICG cell, so the 1,916 scan inputs of the flip-flops behind the 71 clock gates (and
