@@ -172,8 +172,8 @@ What is closed
 What is open
 ------------
 
-- The plan's 30 ps spread at the `aclk` port registers is not met: 270.7 to 321.3 ps at SS (50.6 ps) in run
-  release-2 (A0 and B0 share the tree), and 267.2 to 324.6 ps (57.4 ps) in A0 of commit 5d1aae2, whose port skew at FF was 52.3 ps
+- The plan's 30 ps spread at the `aclk` port registers is not met: 270.7 to 321.3 ps at SS (50.6 ps) in runs
+  release-2 and release-3 (A0 and B0 share the tree), and 267.2 to 324.6 ps (57.4 ps) in A0 of commit 5d1aae2, whose port skew at FF was 52.3 ps
   against A0's 57.8 ps and B0's 55.6 ps. There the late registers hung on leaf buffers about 160 um from their
   parent branch, and the wire keeps its delay at every corner, so Vt swaps gained less at FF than at SS (run
   a0-clock-1). A tree with those leaves nearer their parent, or a repeater on that wire, needs a new route and
