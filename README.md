@@ -233,8 +233,9 @@ What is open
   in 2,158 s with B0's sign-off run beside it, on a clean clone of commit df72eb8 in 2,080 s, and on a clean
   clone of commit c6b6893, 12 passed, 0 failed, in 2,290 s with a sign-off slack run and the end of A0's
   sign-off beside it, on a clean clone of commit ea46a2e, 12 passed, 0 failed, in 2,303 s at the lowest priority
-  beside the placement and tree of a `make signoff`, and on a clean clone of commit fa89fcb (this flow and
-  RTL), 12 passed, 0 failed, in 1,852 s with nothing beside it.
+  beside the placement and tree of a `make signoff`, on a clean clone of commit fa89fcb, 12 passed, 0 failed,
+  in 1,852 s with nothing beside it, and on a clean clone of commit b17aefc (this flow and RTL), 12 passed,
+  0 failed, in 1,649 s with nothing beside it.
 
 There is one level, so the flat-timing script across a hierarchy that the statement of work
 asks for has nothing to do here.
