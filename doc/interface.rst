@@ -615,6 +615,11 @@ outcome depends on which goes first, the order is stated as free, and either res
        the head hits unless a sweep removed the entry. A head that holds the oldest ticket of its ARID, or is the
        held write, walks at most once more before it issues, unless an invalidation removes its entry, once no
        local answer of its ARID waits to enter R. Order is kept.
+   * - heads that can issue and heads that walk again need walk engines at once
+     - A head that holds the oldest ticket of its ARID, or is the held write, and finds no engine joins the walk
+       line. While the line holds a place, only its front head starts a walk, so with H such heads waiting when it
+       joins (at most one per ARID and the held write), its walk starts before more than ``NUM_WALKERS`` + H - 1
+       other walks end. Heads that do not hold the oldest ticket wait until the line is empty.
    * - resume or terminate while the context's queue replays, or before it has stalled
      - Ignored, because the context is not stalled.
    * - resume or terminate in the cycle a new arrival for the stalled context comes

@@ -251,6 +251,14 @@ check them. A transaction *leaves* the block when its address issues downstream 
    waits while an invalidation covers it is dropped, and its head is walked again. The head replays from the TLB
    and issues once it holds the oldest ticket of its ARID, or is the held write. It is not carried to S3 with the
    walked translation.
+   A head that holds the oldest ticket of its ARID, or is the held write, and cannot start its walk at a replay
+   joins the walk line, at most one head a cycle, and keeps its place until it starts its walk or leaves the
+   head of its queue. While the line holds a place, only the head at its front starts a walk: no arrival and no
+   other replay takes an engine. The front head is woken in every cycle in which an engine is free, its replay
+   stream is picked first in its bank, and a place whose head went on without a walk is passed over in one
+   cycle. Ahead of a head in the line are only heads that joined before it, at most one for each ARID with reads
+   in the block and one held write, so with H such heads when it joins, at most ``NUM_WALKERS`` + H - 1 walks
+   end before its own starts: the walks in flight when it joins, and those of the heads ahead of it.
 8. A fault in a context set to stall leaves the transaction at its queue head and the context stalled. Resume walks
    the head again and the queue replays behind it. Terminate answers every transaction of the context that passed
    S1 up to and including the cycle in which the command is taken, in queue order, with SLVERR. Later arrivals
@@ -292,7 +300,9 @@ head that holds the oldest ticket of its ARID, or is the held write, therefore w
 issues, unless an invalidation removes its entry, counted from the time no local answer of its ARID waits to enter
 R (rule 9): such an answer can block the fenced lookup, and no new answer of that ARID can join the buffer while the
 head holds the oldest ticket. A head that is not yet the oldest may be evicted after its lookup and walk again when
-it replays.
+it replays. Such heads can take every engine that frees, again and again, which is why the walk line keeps the
+engines for the heads that can issue while any of them waits: without it, a head that can issue may lose every
+race for an engine to them.
 
 Walks
 -----

@@ -75,7 +75,7 @@ data whose ``m_axi_awvalid`` has been driven.
      - a random mix of the above. Addresses whose PA[47:44] is 0xE are answered downstream with SLVERR.
      - pass
    * - ``bounds``
-     - six cases in turn, each also run alone with ``+case=1`` to ``+case=6``, and each after the first from a
+     - seven cases in turn, each also run alone with ``+case=1`` to ``+case=7``, and each after the first from a
        fresh reset:
 
        1. a local SLVERR answer to a read of ARID 9 (context in fault mode, unmatched stream, or a fault in a
@@ -97,6 +97,21 @@ data whose ``m_axi_awvalid`` has been driven.
           page 1, then page 2, with IDs 0 to 2 shared across contexts and about one in three a write; for 12
           contexts the order is one that the RTL before commit dd044e6, whose completion register took the
           lowest finished engine first, left with 21 of the 36 unanswered after 20,000 cycles. Every transaction must be answered within 20,000 cycles.
+       7. 32 contexts, each with its own VMID and three pages, all 96 in TLB set 236, with walk reads answered
+          after 10 cycles and downstream responses after 1 to 8, in 13 orders of one transaction per context for
+          page 0, then page 1, then page 2, with IDs 0 to 2 and about one in five a write. The first order is one
+          that, in another bench, left 47 transactions unanswered on the RTL of commit dd044e6, whose walk engines
+          went to whichever head reached S3 first; the other twelve come from a fixed generator. Every
+          transaction must be answered within 40,000 cycles. For each transaction the bench takes the cycle in
+          which every transaction ahead of it in its context (in S3 order, rule 4; a write enters after every
+          earlier write has issued, rule 2) and in its order (its ARID, or all writes) has issued, and counts the
+          leaf descriptor reads of other transactions from then until the first walk read of its own walk, or
+          its issue. The count must not exceed 2 x ``NUM_WALKERS`` + H - 1, with H = 4 (three ARIDs and the
+          held write): rule 7's ``NUM_WALKERS`` + H - 1 from the head's first replay that cannot start its
+          walk, and ``NUM_WALKERS`` more for the walks that end before that replay. That allowance is not proven:
+          rule 7 bounds the delay before the replay in cycles of replay streaming, not in walks. A read or write
+          of the transaction's context accepted within two cycles of a write's entry is taken as ahead of the
+          other, which can only shorten a count.
 
        ``make bench-walkers-12`` runs the same test on a copy of the bench, generated in the build folder, that
        builds the block with twelve walk engines, and checks that the bench reads twelve back from ``IDR``; it
@@ -272,7 +287,7 @@ an earlier form and pass only when the fault is found.
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-Each rule below was added or sharpened after a model, written without it, found the sequence shown. The last
+Each rule below was added or sharpened after a model or a bench run, on a design without it, found the sequence shown. The last
 column gives the rule and the testbench run whose cases include the sequence.
 
 .. list-table::
@@ -339,6 +354,12 @@ column gives the rule and the testbench run whose cases include the sequence.
        hold the oldest ticket are never taken.
      - finished walks are taken round robin (rule 7), ``bounds`` case 6; the pipeline model's free choice among
        finished engines cannot show it
+   * - walk engines go to whichever head reaches S3 first
+     - 32 contexts with three transactions each miss in one TLB set. Heads that do not hold the oldest ticket of
+       their ARID are evicted after their lookup and walk again, and take every engine that frees, so the held
+       write and the oldest reads of three ARIDs find no engine at every replay, and 47 transactions are never
+       answered.
+     - the walk line (rule 7), ``bounds`` case 7; the pipeline model takes no walk count (see below)
 
 Choices and limits
 ~~~~~~~~~~~~~~~~~~
@@ -350,7 +371,10 @@ every transaction that passed S1 up to and including the command cycle. Per-cont
 
 Neither model can show a livelock, because Rumur's liveness check asks only that a drained state stays reachable
 and the victim of a fill is a free choice. The bound of rule 7 rests on the pipeline model's assertion on the
-first lookup after a fill, and the number of walks is not counted. The pipeline model does not hold reads behind a
+first lookup after a fill, and the number of walks is not counted. The walk line of rule 7, and the bound on the
+walks that end while a head that can issue waits for an engine, are not in either model, whose choice among
+heads for a free engine is free and whose liveness check cannot show a head that loses every race; ``bounds``
+case 7 covers them. The pipeline model does not hold reads behind a
 waiting local answer, because adding it raised the states from 4.6 to 7.7 million. With that rule, a head holding
 the oldest ticket can be blocked at its first lookup after its fill by an answer of its ARID, the fence is
 released, and a later fill can evict its entry, so the bound counts from the time when no such answer waits.

@@ -1250,6 +1250,65 @@ module smmu_lookup
 
   assign walker_free = |walker_pick;
 
+  // walk engines for the heads that can issue (plan, rule 7). A replayed head
+  // that holds the oldest ticket of its ID, or is the held write, and may not
+  // start its walk is marked starved and takes a place in line, one per
+  // cycle at most. While any place is open, only the starved head at the
+  // front of the line may start a walk: it is woken and streamed first while
+  // an engine is free, and a place whose head went on without a walk is
+  // passed over in one cycle.
+  localparam int LINE_W = 7;
+  logic [NUM_WALKERS-1:0] walker_busy_q;
+  logic walker_freed;
+  logic [NUM_CONTEXTS-1:0] starved_q;
+  logic [LINE_W-1:0] line_place_q [NUM_CONTEXTS];
+  logic [LINE_W-1:0] line_next_q;
+  logic [LINE_W-1:0] line_front_q;
+  logic [NUM_CONTEXTS-1:0] line_holder;
+  logic line_open;
+  logic line_full;
+  logic line_held;
+  logic s3_holder;
+  logic walk_room_arrival;
+  logic walk_room_replay;
+  logic starve_now;
+  logic line_join;
+
+  assign walker_freed = |(walker_busy_q & ~walker_busy);
+  for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : g_line
+    assign line_holder[c] = starved_q[c] & (line_place_q[c] == line_front_q);
+  end
+  assign line_open = line_front_q != line_next_q;
+  assign line_full = (line_next_q - line_front_q) == {LINE_W{1'b1}};
+  assign line_held = |line_holder;
+  assign s3_holder = |(line_holder & s3_onehot_q);
+  assign walk_room_arrival = walker_free & !line_open;
+  assign walk_room_replay = walker_free & (!line_open | s3_holder);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walker_busy_q <= '0;
+      line_next_q <= '0;
+      line_front_q <= '0;
+    end else begin
+      walker_busy_q <= walker_busy;
+      if (line_join) begin
+        line_next_q <= line_next_q + LINE_W'(1);
+      end
+      if (line_open & !line_held) begin
+        line_front_q <= line_front_q + LINE_W'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      if (line_join & s3_onehot_q[c]) begin
+        line_place_q[c] <= line_next_q;
+      end
+    end
+  end
+
   // outcome of the transaction in S3
   logic do_issue;
   logic do_emit;
@@ -1271,6 +1330,7 @@ module smmu_lookup
   logic do_clear_abort;
   logic do_resolve;
   logic do_hold_write;
+  logic want_walk;
 
   always_comb begin
     do_issue = 1'b0;
@@ -1293,6 +1353,7 @@ module smmu_lookup
     do_clear_abort = 1'b0;
     do_resolve = 1'b0;
     do_hold_write = 1'b0;
+    want_walk = 1'b0;
     unmatched_tried = 1'b0;
     unmatched_done = 1'b0;
 
@@ -1362,8 +1423,8 @@ module smmu_lookup
           do_block = 1'b1;
         end
       end else begin
-        do_walk = walker_free;
-        do_block = !walker_free;
+        do_walk = walk_room_arrival;
+        do_block = !walk_room_arrival;
         do_enqueue = 1'b1;
         do_hold = 1'b1;
         do_take = !s3_q.write;
@@ -1398,7 +1459,8 @@ module smmu_lookup
           do_block = 1'b1;
         end
       end else begin
-        do_walk = walker_free;
+        want_walk = 1'b1;
+        do_walk = walk_room_replay;
         do_block = 1'b1;
       end
     end else if (s3_unmatched) begin
@@ -1419,6 +1481,8 @@ module smmu_lookup
   assign s3_retire = do_retire;
   assign hold_event = do_hold_write;
   assign write_held_clear = do_issue & s3_q.write & s3_replay;
+  assign starve_now = s3_replay & want_walk & (s3_q.write | ticket_oldest) & !do_walk;
+  assign line_join = starve_now & !(|(starved_q & s3_onehot_q)) & !line_full;
   assign unmatched_pop = unmatched_done;
 
   // S3 outputs
@@ -1549,8 +1613,13 @@ module smmu_lookup
       assign above_last[k] = stream_last_q[b] < 4'(k);
     end
 
+    logic [15:0] holder_ready;
+
+    // the head at the front of the walk line streams first
+    assign holder_ready = ready_to_stream[b] & line_holder[16 * b +: 16];
     assign candidates_high = ready_to_stream[b] & above_last;
-    assign candidates = (candidates_high != 16'd0) ? candidates_high : ready_to_stream[b];
+    assign candidates = (holder_ready != 16'd0) ? holder_ready :
+                        (candidates_high != 16'd0) ? candidates_high : ready_to_stream[b];
 
     assign first[0] = candidates[0];
     for (genvar k = 1; k < 16; k++) begin : g_first
@@ -1661,6 +1730,7 @@ module smmu_lookup
         term_left_q[c] <= '0;
         walking_q[c] <= 1'b0;
         wait_q[c] <= 1'b0;
+        starved_q[c] <= 1'b0;
         abort_q[c] <= 1'b0;
         rewalk_q[c] <= 1'b0;
       end else begin
@@ -1680,11 +1750,19 @@ module smmu_lookup
           walking_q[c] <= 1'b0;
         end
 
-        // waiting heads
+        // waiting heads; the head at the front of the line also wakes while an
+        // engine is free
         if (block_select[c] & !do_walk & !recent_wake) begin
           wait_q[c] <= 1'b1;
-        end else if (wake | completion_select[c] | command_select[c]) begin
+        end else if (wake | completion_select[c] | command_select[c] | (line_holder[c] & (walker_freed | walker_free))) begin
           wait_q[c] <= 1'b0;
+        end
+
+        // heads that can issue and could not start their walk
+        if (((state_q[c] != STATE_HOLDING) & (state_q[c] != STATE_TERMINATING)) | (head_q[c] == tail_q[c])) begin
+          starved_q[c] <= 1'b0;
+        end else if (s3_select[c] & s3_replay) begin
+          starved_q[c] <= starve_now & (starved_q[c] | !line_full);
         end
 
         // heads walked again after a resume

@@ -12,12 +12,17 @@ in ASAP7 as one flat level, `knitting_smmu`, with 12 SRAM macros, for 865 MHz (A
 900 MHz by timing ECO (B0). C0 is a derivative for die cost (900 MHz on a die about 8% smaller)
 and D0 a faster speed grade (950 MHz on A0's die and pins).
 
-The RTL is frozen at commit dd044e6, which mends a starvation of finished walks: the completion register
-took the lowest finished walk engine first, so with more contexts with queues than engines in one TLB set the
-finished walks of the heads that held the oldest ticket of their ARID were never taken, and transactions went
-unanswered (bench `bounds`, case 6, fails on the earlier RTL).
+The RTL of this checkout mends a starvation of walk engines: an engine went to whichever transaction reached
+S3 first with a miss, so heads that did not hold the oldest ticket of their ARID, evicted after their lookup
+and walking again, could take every engine that freed, and the heads that could issue (the oldest read of an
+ARID, the held write) waited without bound (bench `bounds` case 7 fails on the earlier RTL in all 13 of its
+orders). Such a head now joins the walk line of plan rule 7, and while the line holds a place only its front
+head starts a walk. **No layout of this RTL is finished yet.** The last finished layout, described below, is
+that of the RTL of commit dd044e6, and it carries this defect. That RTL mended a starvation of finished walks:
+the completion register took the lowest finished walk engine first (bench `bounds` case 6 fails on the RTL
+before it).
 
-**A0 and B0 of this RTL are signed off: one `make signoff` from a clean clone of commit eecc743, with an
+**A0 and B0 of the RTL of commit dd044e6 are signed off: one `make signoff` from a clean clone of commit eecc743, with an
 empty build folder and an empty HOME, gave SIGNOFF PASS for both (run release-3, 4 h 41 min, exit status 0).**
 It built A0 and B0 from synthesis to GDS, passed every own script beside its bad input, and ran both signoff
 configurations with `--record`. Its stages equal those of run release-2 byte for byte (placement, tree,
@@ -87,7 +92,10 @@ rtl and frozen, both now tool rows in `signoff/pending` (see What is open).
 RTL freeze
 ----------
 
-The RTL is frozen at commit dd044e6, which mends the starvation of finished walks in the completion register
+The RTL of this checkout mends the starvation of walk engines of the RTL of commit dd044e6 (the walk line of
+plan rule 7); its synthesis has 64,720 cells and 16,631.4 um2 against 63,272 cells and 16,388.8 um2 for the
+RTL of commit dd044e6 (the flow's synthesis step, macros included). No layout of it is finished yet. The RTL
+of commit dd044e6 mended the starvation of finished walks in the completion register
 of the RTL of commit 5d1aae2; that commit mended the five defects of the RTL first frozen at commit 8c44435
 (runs/bounds_1.rst). Later RTL changes need a reason from a report, a review finding or a failing test. The
 netlist of commit dd044e6 has 8,081.4 um2 of cells at the floorplan (run a0-route-10); that of commit 5d1aae2
@@ -141,9 +149,11 @@ What is closed
 - Specification, interface, integration notes, review table and verification notes (doc/).
 - Murphi models of the order and replay rules (`make model`, outside CI), each with a make target that brings
   one earlier rule back and must find its fault (`make model-hang model-r-order model-rewalk`).
-- Full RTL, frozen at commit dd044e6, and the self-checking bench with its reference model: every run passes,
-  and the bench run `bounds` holds each of the six mends (cases 1 to 5 fail on the RTL of commit 0b406d7, case
-  6 on that of commit 5d1aae2, also with twelve walk engines, `make bench-walkers-12`).
+- Full RTL with the walk line, and the self-checking bench with its reference model: every run passes,
+  and the bench run `bounds` holds each of the seven mends (cases 1 to 5 fail on the RTL of commit 0b406d7, case
+  6 on that of commit 5d1aae2, case 7 on that of commit dd044e6 in all 13 orders, 35 to 323 walks ending
+  while a head that can issue waited, against a bound of 15; with the walk line 6 to 10). Cases 1 to 7 also
+  pass with twelve walk engines (`make bench-walkers-12`; case 7 at most 13 against 27).
 - Constraints for `func` and `shift`, synthesis, floorplan, macro and pin placement, taps,
   power grid to M9, scan flip-flop swap and stitching, placement, clock tree, global and
   a draft detailed route for the extraction, the repair stage, the clock swaps, the hold swaps, fill and
@@ -172,6 +182,10 @@ What is closed
 What is open
 ------------
 
+- A0 and B0 of the RTL of this checkout (the walk line) are not laid out yet. The last finished layout, A0
+  and B0 of the RTL of commit dd044e6 (run release-3), carries the starvation of walk engines that bench
+  `bounds` case 7 shows: a head that can issue may wait without bound for a walk engine.
+
 - The plan's 30 ps spread at the `aclk` port registers is not met: 270.7 to 321.3 ps at SS (50.6 ps) in runs
   release-2 and release-3 (A0 and B0 share the tree), and 267.2 to 324.6 ps (57.4 ps) in A0 of commit 5d1aae2, whose port skew at FF was 52.3 ps
   against A0's 57.8 ps and B0's 55.6 ps. There the late registers hung on leaf buffers about 160 um from their
@@ -197,8 +211,8 @@ What is open
   that file, does not time them. Their hold is timed in functional mode, where the same clock tree and the
   same 8 ps hold uncertainty apply, and the flow repairs it there; the shift constraints are not changed. The
   shift models hold `scan_en` on the other loads only and leave the gates' enable free.
-- C0 and D0 carry the five defects of the RTL of commit 8c44435 and are not rebuilt from the mended RTL;
-  bench `bounds` case 6 was not run on that RTL.
+- C0 and D0 carry the five defects of the RTL of commit 8c44435, and the starvations of finished walks and of
+  walk engines, and are not rebuilt from the mended RTL; bench `bounds` cases 6 and 7 were not run on that RTL.
 - Three sign-off items are open in `signoff/pending`, all tool rows: `knitting_smmu_c0:rtl`,
   `knitting_smmu_d0:rtl` and `knitting_smmu_d0:frozen`. None was tried again this time: neither C0 nor D0
   was rebuilt, and their databases are no longer on this machine.
