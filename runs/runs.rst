@@ -379,6 +379,16 @@ are estimated from placement. Area is the standard-cell area without macros.
      - not run
      - not measured
      - bounds_1.rst
+   * - bounds-2
+     - dd044e6 against f741664, bench of commit f741664
+     - bench run ``bounds`` case 7 (13 orders of 32 contexts) on the earlier and the mended RTL, at six and twelve walk engines
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+     - bounds_2.rst
    * - a0-route-9
      - 5d1aae2, flow of commit 3771639 (A0's core held at 2,752 sites by 734 rows)
      - synthesis to GDS, own scripts and signoff on the final database: SIGNOFF FAIL (clocks, one port register 59.3 ps after the mean against 57.8)
