@@ -98,16 +98,19 @@ data whose ``m_axi_awvalid`` has been driven.
           contexts the order is one that the RTL before commit dd044e6, whose completion register took the
           lowest finished engine first, left with 21 of the 36 unanswered after 20,000 cycles. Every transaction must be answered within 20,000 cycles.
        7. 32 contexts, each with its own VMID and three pages, all 96 in TLB set 236, with walk reads answered
-          after 10 cycles and downstream responses after 1 to 8, in 13 orders of one transaction per context for
+          after 10 cycles and downstream responses after 1 to 8, in 14 orders of one transaction per context for
           page 0, then page 1, then page 2, with IDs 0 to 2 and about one in five a write. The first order is one
           that, in another bench, left 47 transactions unanswered on the RTL of commit dd044e6, whose walk engines
-          went to whichever head reached S3 first; the other twelve come from a fixed generator. Every
+          went to whichever head reached S3 first; the others come from a fixed generator. In the last order
+          contexts 24 to 31 take no part, and 61 reads with ARIDs 3 to 63 follow on AR, on contexts 24 to 31 in
+          turn, each to a page of its own in another TLB set, so that they miss on arrival while the line holds
+          places; each holds the oldest ticket of its ARID, and H is 12 there. Every
           transaction must be answered within 40,000 cycles. For each transaction the bench takes the cycle in
           which every transaction ahead of it in its context (in S3 order, rule 4; a write enters after every
           earlier write has issued, rule 2) and in its order (its ARID, or all writes) has issued, and counts the
           leaf descriptor reads of other transactions from then until the first walk read of its own walk, or
           its issue. The count must not exceed 2 x ``NUM_WALKERS`` + H - 1, with H = 4 (three ARIDs and the
-          held write): rule 7's ``NUM_WALKERS`` + H - 1 from the head's first replay that cannot start its
+          held write; 12 in the last order): rule 7's ``NUM_WALKERS`` + H - 1 from the head's first replay that cannot start its
           walk, and ``NUM_WALKERS`` more for the walks that end before that replay. That allowance is not proven:
           rule 7 bounds the delay before the replay in cycles of replay streaming, not in walks. A read or write
           of the transaction's context accepted within two cycles of a write's entry is taken as ahead of the
@@ -171,6 +174,21 @@ waiting: a kind 0 invalidation, which wants a slot in every cycle until it has t
 reads on AR alone. Only the slots reserved in the last three cycles of the sweep can then go to an address, and
 the run allows three reads accepted with one ready to issue in cycle 5. On the RTL, 1 of 257 such reads did. With
 the mutant, 258 of 258 did, and the run fails.
+
+In its run on the RTL of the walk line, none of the 51 mutants that signoff's mutant check drew changed a signal
+of the walk line of rule 7. Six hand-made changes to the line were run against the bench run ``bounds`` (run
+bounds-2). Three fail it: replays that take an engine whatever the line holds (case 7), a line whose front never
+passes a place whose head went on without a walk (case 2), and a line that held writes do not join (case 7).
+Three survive, and are listed as misses of the bench:
+
+- arrivals that take a free engine while the line holds a place. An engine is free with the line holding a
+  place only in the few cycles between the engine freeing and the front head's replay, and no arrival of case
+  7 met that window, not even the 61 of its last order (case 7 alone ran the same cycle for cycle);
+- the front head not streamed first in its bank, and the front head not woken while an engine is free. These
+  lengthen the front head's wait in cycles but start no other walk, so the count of walks that end, which is
+  what rule 7 bounds, does not tell them from the RTL. Without the wake, a front head that blocked just before
+  an engine freed waits for the next wake-up of another kind; with no other walk in flight and no other
+  traffic there is none, and the block would hang. No bench run reaches that state.
 
 Signoff's ``rtl`` check compares the netlist with the RTL register by register. Synthesis merges registers that
 always hold equal values, also across modules (``u_regs.warm[0]`` with the walk master's ``rready_q``), drops
