@@ -380,8 +380,8 @@ are estimated from placement. Area is the standard-cell area without macros.
      - not measured
      - bounds_1.rst
    * - bounds-2
-     - dd044e6 against f741664, bench of commit f741664
-     - bench run ``bounds`` case 7 (13 orders of 32 contexts) on the earlier and the mended RTL, at six and twelve walk engines
+     - dd044e6 against f741664, bench of commit b1efafe
+     - bench run ``bounds`` case 7 (14 orders of 32 contexts) on the earlier and the mended RTL, at six and twelve walk engines; six hand-made changes to the walk line
      - not timed
      - not timed
      - not run
