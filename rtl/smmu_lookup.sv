@@ -1261,7 +1261,6 @@ module smmu_lookup
   logic [NUM_WALKERS-1:0] walker_busy_q;
   logic walker_freed;
   logic [NUM_CONTEXTS-1:0] starved_q;
-  logic [LINE_W-1:0] line_place_q [NUM_CONTEXTS];
   logic [LINE_W-1:0] line_next_q;
   logic [LINE_W-1:0] line_front_q;
   logic [NUM_CONTEXTS-1:0] line_holder;
@@ -1275,8 +1274,16 @@ module smmu_lookup
   logic line_join;
 
   assign walker_freed = |(walker_busy_q & ~walker_busy);
+  // one place register per context, in a generate scope of its own, so that
+  // synthesis keeps each context's bits under their own name
   for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : g_line
-    assign line_holder[c] = starved_q[c] & (line_place_q[c] == line_front_q);
+    logic [LINE_W-1:0] place_q;
+    assign line_holder[c] = starved_q[c] & (place_q == line_front_q);
+    always_ff @(posedge clk) begin
+      if (line_join & s3_onehot_q[c]) begin
+        place_q <= line_next_q;
+      end
+    end
   end
   assign line_open = line_front_q != line_next_q;
   assign line_full = (line_next_q - line_front_q) == {LINE_W{1'b1}};
@@ -1297,14 +1304,6 @@ module smmu_lookup
       end
       if (line_open & !line_held) begin
         line_front_q <= line_front_q + LINE_W'(1);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      if (line_join & s3_onehot_q[c]) begin
-        line_place_q[c] <= line_next_q;
       end
     end
   end

@@ -93,7 +93,7 @@ RTL freeze
 ----------
 
 The RTL of this checkout mends the starvation of walk engines of the RTL of commit dd044e6 (the walk line of
-plan rule 7); its synthesis has 64,720 cells and 16,631.4 um2 against 63,272 cells and 16,388.8 um2 for the
+plan rule 7); its synthesis has 64,111 cells and 16,633.7 um2 against 63,272 cells and 16,388.8 um2 for the
 RTL of commit dd044e6 (the flow's synthesis step, macros included). No layout of it is finished yet. The RTL
 of commit dd044e6 mended the starvation of finished walks in the completion register
 of the RTL of commit 5d1aae2; that commit mended the five defects of the RTL first frozen at commit 8c44435
