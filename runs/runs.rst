@@ -469,3 +469,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - every stage byte for byte as run release-2 (GDS apart from header dates); signoff drc, lvs and routing pass for both
      - 9,422 (signoff cell_area_um2)
      - release_3.rst
+   * - release-4
+     - f741664 (the walk line)
+     - one make signoff in a clean clone with an empty HOME, 3 h 0 min, exit 2: own scripts pass; SIGNOFF FAIL for A0 (26 passed) and B0 (27 passed), rtl failed on a register naming mismatch of the walk line's places
+     - +0.001 (A0 at signoff); B0 +0.012 at 1.111 ns
+     - 0
+     - +0.0074 (signoff, A0 and B0)
+     - 0
+     - signoff drc, lvs and routing pass for both
+     - 9,724 (signoff cell_area_um2)
+     - release_4.rst

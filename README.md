@@ -17,8 +17,9 @@ S3 first with a miss, so heads that did not hold the oldest ticket of their ARID
 and walking again, could take every engine that freed, and the heads that could issue (the oldest read of an
 ARID, the held write) waited without bound (bench `bounds` case 7 fails on the earlier RTL in all 13 of its
 orders). Such a head now joins the walk line of plan rule 7, and while the line holds a place only its front
-head starts a walk. **No layout of this RTL is finished yet.** The last finished layout, described below, is
-that of the RTL of commit dd044e6, and it carries this defect. That RTL mended a starvation of finished walks:
+head starts a walk. **A0 and B0 of this RTL are not signed off yet** (run release-4, of commit f741664, failed
+signoff's rtl check on a naming mismatch that commit c1106de mends; see What is open). The last signed-off
+layout, described below, is that of the RTL of commit dd044e6, and it carries this defect. That RTL mended a starvation of finished walks:
 the completion register took the lowest finished walk engine first (bench `bounds` case 6 fails on the RTL
 before it).
 
@@ -94,7 +95,7 @@ RTL freeze
 
 The RTL of this checkout mends the starvation of walk engines of the RTL of commit dd044e6 (the walk line of
 plan rule 7); its synthesis has 64,111 cells and 16,633.7 um2 against 63,272 cells and 16,388.8 um2 for the
-RTL of commit dd044e6 (the flow's synthesis step, macros included). No layout of it is finished yet. The RTL
+RTL of commit dd044e6 (the flow's synthesis step, macros included). It is not signed off yet. The RTL
 of commit dd044e6 mended the starvation of finished walks in the completion register
 of the RTL of commit 5d1aae2; that commit mended the five defects of the RTL first frozen at commit 8c44435
 (runs/bounds_1.rst). Later RTL changes need a reason from a report, a review finding or a failing test. The
@@ -182,9 +183,13 @@ What is closed
 What is open
 ------------
 
-- A0 and B0 of the RTL of this checkout (the walk line) are not laid out yet. The last finished layout, A0
-  and B0 of the RTL of commit dd044e6 (run release-3), carries the starvation of walk engines that bench
-  `bounds` case 7 shows: a head that can issue may wait without bound for a walk engine.
+- A0 and B0 of the RTL of this checkout (the walk line) are not signed off. Run release-4, one `make
+  signoff` from a clean clone of commit f741664, laid out the walk line's first RTL and gave SIGNOFF FAIL for
+  both on rtl alone (A0 26 passed, B0 27): synthesis flattened the places' unpacked array into two wide
+  words, and the check partnered their bits with other contexts' by name. Commit c1106de gives each context's
+  place a register of its own name; its layout has not finished. The last signed-off layout, A0 and B0 of the
+  RTL of commit dd044e6 (run release-3), carries the starvation of walk engines that bench `bounds` case 7
+  shows: a head that can issue may wait without bound for a walk engine.
 
 - The plan's 30 ps spread at the `aclk` port registers is not met: 270.7 to 321.3 ps at SS (50.6 ps) in runs
   release-2 and release-3 (A0 and B0 share the tree), and 267.2 to 324.6 ps (57.4 ps) in A0 of commit 5d1aae2, whose port skew at FF was 52.3 ps
