@@ -479,3 +479,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - signoff drc, lvs and routing pass for both
      - 9,724 (signoff cell_area_um2)
      - release_4.rst
+   * - release-5
+     - c1106de (the walk line, places renamed)
+     - one make signoff in a clean clone with an empty HOME, 3 h 7 min, exit 2: own scripts pass; SIGNOFF FAIL for A0 (24 passed) and B0 (25 passed): rtl, a 323.1 ps slew and a -3.2 ps shift hold at FF
+     - +0.053 (A0 at signoff); B0 +0.020 at 1.111 ns
+     - 0
+     - -0.0032 (shift, FF, scan_in[0]); +0.0014 in func at FF
+     - 0
+     - signoff drc, lvs and routing pass for both
+     - 9,751 (signoff cell_area_um2)
+     - release_5.rst

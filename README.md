@@ -12,16 +12,22 @@ in ASAP7 as one flat level, `knitting_smmu`, with 12 SRAM macros, for 865 MHz (A
 900 MHz by timing ECO (B0). C0 is a derivative for die cost (900 MHz on a die about 8% smaller)
 and D0 a faster speed grade (950 MHz on A0's die and pins).
 
-The RTL of this checkout mends a starvation of walk engines: an engine went to whichever transaction reached
-S3 first with a miss, so heads that did not hold the oldest ticket of their ARID, evicted after their lookup
-and walking again, could take every engine that freed, and the heads that could issue (the oldest read of an
-ARID, the held write) waited without bound (bench `bounds` case 7 fails on the earlier RTL in all 13 of its
-orders). Such a head now joins the walk line of plan rule 7, and while the line holds a place only its front
-head starts a walk. **A0 and B0 of this RTL are not signed off yet** (run release-4, of commit f741664, failed
-signoff's rtl check on a naming mismatch that commit c1106de mends; see What is open). The last signed-off
-layout, described below, is that of the RTL of commit dd044e6, and it carries this defect. That RTL mended a starvation of finished walks:
-the completion register took the lowest finished walk engine first (bench `bounds` case 6 fails on the RTL
-before it).
+The RTL is frozen at commit c1106de. It mends a starvation of walk engines: an engine went to whichever
+transaction reached S3 first with a miss, so heads that did not hold the oldest ticket of their ARID, evicted
+after their lookup and walking again, could take every engine that freed, and the heads that could issue (the
+oldest read of an ARID, the held write) waited without bound (bench `bounds` case 7 fails on the earlier RTL in
+all 14 of its orders). Such a head now joins the walk line of plan rule 7, and while the line holds a place
+only its front head starts a walk.
+
+**A0 and B0 of this RTL are not signed off.** Run release-5, one `make signoff` from a clean clone of commit
+c1106de with an empty HOME, built both to GDS and gave SIGNOFF FAIL for both: one pin's slew at SS (323.1 ps on
+the input of `m_axi_awaddr[0]`'s port buffer, limit 320 ps) and one hold path in shift mode at FF (`scan_in[0]`
+to `u_master_port.r_entry_q[118]`, -3.2 ps), and the rtl check (see What is open). Run
+release-4, of commit f741664, had failed only signoff's rtl check, on a naming mismatch of the walk line's
+places that commit c1106de mends. **The last signed-off layout, described below, is that of the RTL of commit
+dd044e6 (run release-3), and it carries the starvation of walk engines.** That RTL mended a starvation of
+finished walks: the completion register took the lowest finished walk engine first (bench `bounds` case 6
+fails on the RTL before it).
 
 **A0 and B0 of the RTL of commit dd044e6 are signed off: one `make signoff` from a clean clone of commit eecc743, with an
 empty build folder and an empty HOME, gave SIGNOFF PASS for both (run release-3, 4 h 41 min, exit status 0).**
@@ -93,9 +99,10 @@ rtl and frozen, both now tool rows in `signoff/pending` (see What is open).
 RTL freeze
 ----------
 
-The RTL of this checkout mends the starvation of walk engines of the RTL of commit dd044e6 (the walk line of
-plan rule 7); its synthesis has 64,111 cells and 16,633.7 um2 against 63,272 cells and 16,388.8 um2 for the
-RTL of commit dd044e6 (the flow's synthesis step, macros included). It is not signed off yet. The RTL
+The RTL is frozen at commit c1106de, which mends the starvation of walk engines of the RTL of commit dd044e6
+(the walk line of plan rule 7); its synthesis has 64,111 cells and 16,633.7 um2 against 63,272 cells and
+16,388.8 um2 for the RTL of commit dd044e6 (the flow's synthesis step, macros included), and its A0 and B0
+are not signed off (run release-5). The RTL
 of commit dd044e6 mended the starvation of finished walks in the completion register
 of the RTL of commit 5d1aae2; that commit mended the five defects of the RTL first frozen at commit 8c44435
 (runs/bounds_1.rst). Later RTL changes need a reason from a report, a review finding or a failing test. The
@@ -152,9 +159,10 @@ What is closed
   one earlier rule back and must find its fault (`make model-hang model-r-order model-rewalk`).
 - Full RTL with the walk line, and the self-checking bench with its reference model: every run passes,
   and the bench run `bounds` holds each of the seven mends (cases 1 to 5 fail on the RTL of commit 0b406d7, case
-  6 on that of commit 5d1aae2, case 7 on that of commit dd044e6 in all 13 orders, 35 to 323 walks ending
-  while a head that can issue waited, against a bound of 15; with the walk line 6 to 10). Cases 1 to 7 also
-  pass with twelve walk engines (`make bench-walkers-12`; case 7 at most 13 against 27).
+  6 on that of commit 5d1aae2, case 7 on that of commit dd044e6 in all 14 orders, 35 to 323 walks ending
+  while a head that can issue waited, against bounds of 15 and 23; with the walk line 6 to 10; run bounds-2).
+  Cases 1 to 7 also pass with twelve walk engines (`make bench-walkers-12`; case 7 at most 13 against 27 and
+  35).
 - Constraints for `func` and `shift`, synthesis, floorplan, macro and pin placement, taps,
   power grid to M9, scan flip-flop swap and stitching, placement, clock tree, global and
   a draft detailed route for the extraction, the repair stage, the clock swaps, the hold swaps, fill and
@@ -183,14 +191,25 @@ What is closed
 What is open
 ------------
 
-- A0 and B0 of the RTL of this checkout (the walk line) are not signed off. Run release-4, one `make
-  signoff` from a clean clone of commit f741664, laid out the walk line's first RTL and gave SIGNOFF FAIL for
-  both on rtl alone (A0 26 passed, B0 27): synthesis flattened the places' unpacked array into two wide
-  words, and the check partnered their bits with other contexts' by name. Commit c1106de gives each context's
-  place a register of its own name; its layout has not finished. The last signed-off layout, A0 and B0 of the
-  RTL of commit dd044e6 (run release-3), carries the starvation of walk engines that bench `bounds` case 7
-  shows: a head that can issue may wait without bound for a walk engine.
-
+- A0 and B0 of the frozen RTL (commit c1106de, the walk line) are not signed off. Run release-5, one `make
+  signoff` from a clean clone, gave SIGNOFF FAIL for both (runs/release_5.rst):
+  - slew: 323.1 ps at SS on `output8611/A`, the input of the port buffer of `m_axi_awaddr[0]` (limit 320 ps),
+    in func and shift. The repair stage keeps 10% of slew margin on the draft route's extraction, and the
+    final route lengthened this net past it. A resize of its driver on the routed database, as a scripted
+    stage, was not tried.
+  - hold: -3.2 ps in shift mode at FF from `scan_in[0]` to `u_master_port.r_entry_q[118]`. The hold-swap stage
+    swapped `scan_in_buffer_0` to RVT from -6.2 ps on the flow's timer and did not time the path again; the
+    swap was not enough. A second swap or a delay cell on that path was not tried.
+  - rtl: 1,937 of 10,905 registers' next states differ or are unproved, on the final netlists of both and
+    on the synthesized netlist of commit c1106de (a run of its own). The check left `u_regs.state` without a partner on both sides although the name is the same in both, and
+    reported `u_regs.drain_start` as differing, as in the C0 and D0 tool rows; `smmu_regs.sv` is
+    byte for byte that of commit dd044e6, whose synthesized netlist passed the same check
+    (runs/release_5.rst). Whether the check or the netlist is at fault is not settled, and this is not a
+    pending row.
+  Run release-4 (commit f741664) had failed only the rtl check, on a naming mismatch that commit c1106de
+  mends. The last signed-off layout, A0 and B0 of the RTL of commit dd044e6 (run release-3), carries the
+  starvation of walk engines that bench `bounds` case 7 shows: a head that can issue may wait without bound
+  for a walk engine.
 - The plan's 30 ps spread at the `aclk` port registers is not met: 270.7 to 321.3 ps at SS (50.6 ps) in runs
   release-2 and release-3 (A0 and B0 share the tree), and 267.2 to 324.6 ps (57.4 ps) in A0 of commit 5d1aae2, whose port skew at FF was 52.3 ps
   against A0's 57.8 ps and B0's 55.6 ps. There the late registers hung on leaf buffers about 160 um from their
@@ -253,8 +272,9 @@ What is open
   clone of commit c6b6893, 12 passed, 0 failed, in 2,290 s with a sign-off slack run and the end of A0's
   sign-off beside it, on a clean clone of commit ea46a2e, 12 passed, 0 failed, in 2,303 s at the lowest priority
   beside the placement and tree of a `make signoff`, on a clean clone of commit fa89fcb, 12 passed, 0 failed,
-  in 1,852 s with nothing beside it, and on a clean clone of commit b17aefc (this flow and RTL), 12 passed,
-  0 failed, in 1,649 s with nothing beside it.
+  in 1,852 s with nothing beside it, on a clean clone of commit b17aefc, 12 passed, 0 failed, in 1,649 s
+  with nothing beside it, and on a clean clone of commit 203b100 (the walk line before its places were
+  renamed), 12 passed, 0 failed, in 1,401 s at the lowest priority beside the start of run release-5.
 
 There is one level, so the flat-timing script across a hierarchy that the statement of work
 asks for has nothing to do here.
