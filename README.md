@@ -273,8 +273,9 @@ What is open
   sign-off beside it, on a clean clone of commit ea46a2e, 12 passed, 0 failed, in 2,303 s at the lowest priority
   beside the placement and tree of a `make signoff`, on a clean clone of commit fa89fcb, 12 passed, 0 failed,
   in 1,852 s with nothing beside it, on a clean clone of commit b17aefc, 12 passed, 0 failed, in 1,649 s
-  with nothing beside it, and on a clean clone of commit 203b100 (the walk line before its places were
-  renamed), 12 passed, 0 failed, in 1,401 s at the lowest priority beside the start of run release-5.
+  with nothing beside it, on a clean clone of commit 203b100 (the walk line before its places were
+  renamed), 12 passed, 0 failed, in 1,401 s at the lowest priority beside the start of run release-5, and on
+  a clean clone of commit 9836da9 (the frozen RTL), 12 passed, 0 failed, in 1,374 s with nothing beside it.
 
 There is one level, so the flat-timing script across a hierarchy that the statement of work
 asks for has nothing to do here.
