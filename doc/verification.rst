@@ -36,7 +36,8 @@ data whose ``m_axi_awvalid`` has been driven.
    * - ``misses``
      - cold TLB, walks from each start level, walk-cache hits, more missing contexts than walk engines,
        back-to-back replays to different TLB sets, exact walk-read counts for four pages of one TLB set and
-       for full walk-cache sets, every walk engine walking at once
+       for full walk-cache sets, one page missed at once by two contexts that share a VMID and filled into one
+       way of its set, every walk engine walking at once
      - pass
    * - ``faults``
      - every fault type in stall and terminate modes, resume and terminate, nine or more transactions to one
@@ -140,8 +141,9 @@ The bench prints these figures:
      - 100.0
      - ``workload``, write-only phase
    * - ``miss_throughput_pct``
-     - 10.5
-     - ``misses`` (signoff's bench check)
+     - 8.4
+     - ``misses`` (signoff's bench check with the bench of run fill-probe-1; ``make bench`` gave 7.7 with the
+       same bench and RTL; the cause of the difference was not traced)
    * - ``waiting_head_hit_throughput_pct``
      - 100.0
      - ``workload``, hits on AR and AW while the head of context 11 waits for its ARID ticket and downstream
@@ -174,6 +176,15 @@ waiting: a kind 0 invalidation, which wants a slot in every cycle until it has t
 reads on AR alone. Only the slots reserved in the last three cycles of the sweep can then go to an address, and
 the run allows three reads accepted with one ready to issue in cycle 5. On the RTL, 1 of 257 such reads did. With
 the mutant, 258 of 258 did, and the run fails.
+
+The set read that comes before each TLB fill (plan, rule 7: a set never holds one page twice) is shown by one case
+of the ``misses`` run. Two contexts that share a VMID, and so their table base, T0SZ and SL0, read one page at
+once. Both reads miss and both are walked (the run expects 4 walk reads, two for each walk), so the second fill's
+set read finds the first fill, and the second fill writes over that way. Three pages filled before them in the
+same TLB set must then all hit again with no walk read. With the probe's set in ``smmu_lookup.sv`` taken as IPA
+bits [19:13] with a zero on top instead of IPA bits [19:12], the fill does not see the page, writes it into a
+second way and evicts the oldest of the three, and ``misses`` fails with 6 walk reads where 0 are expected. The
+other eleven runs pass with that change, so no other run shows it (run fill-probe-1).
 
 In its run on the RTL of the walk line, none of the 51 mutants that signoff's mutant check drew changed a signal
 of the walk line of rule 7. Six hand-made changes to the line were run against the bench run ``bounds`` (run

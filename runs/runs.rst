@@ -389,6 +389,16 @@ are estimated from placement. Area is the standard-cell area without macros.
      - not run
      - not measured
      - bounds_2.rst
+   * - fill-probe-1
+     - c1106de against a copy with the probe's TLB set read from IPA bits [19:13], bench of this record's commit
+     - all twelve bench runs on both: ``misses`` fails on the copy alone (6 walk reads where 0 are expected)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+     - fill_probe_1.rst
    * - a0-route-9
      - 5d1aae2, flow of commit 3771639 (A0's core held at 2,752 sites by 734 rows)
      - synthesis to GDS, own scripts and signoff on the final database: SIGNOFF FAIL (clocks, one port register 59.3 ps after the mean against 57.8)
