@@ -54,3 +54,5 @@ signoff's function checks (``make check-function``) pass: lock, design, bench (1
 throughput of 8.4 in its bench check. Both ran on the bench before its last edit, which moved the two-round
 read-back of the four-way case and of this case into one task; ``misses`` after that edit gave the same miss
 throughput on the RTL and failed in the same cycle (2177) with the changed probe.
+CI on a clean clone of commit 60baeb5, with an empty HOME, passed 12 of 12 steps in 1,582 s, and its function
+checks gave the same coverage, mutant and miss-throughput figures.

@@ -162,7 +162,11 @@ What is closed
   6 on that of commit 5d1aae2, case 7 on that of commit dd044e6 in all 14 orders, 35 to 323 walks ending
   while a head that can issue waited, against bounds of 15 and 23; with the walk line 6 to 10; run bounds-2).
   Cases 1 to 7 also pass with twelve walk engines (`make bench-walkers-12`; case 7 at most 13 against 27 and
-  35).
+  35). The bench run `misses` shows the set read before each TLB fill (plan rule 7, a set never holds one page
+  twice): one page missed at once by two contexts that share a VMID is walked twice and takes one way of its
+  set, so three pages filled before it in that set still hit. With the probe's set read from IPA bits [19:13],
+  `misses` fails (6 walk reads where 0 are expected) and the other eleven runs pass (run fill-probe-1, bench of
+  commit 60baeb5).
 - Constraints for `func` and `shift`, synthesis, floorplan, macro and pin placement, taps,
   power grid to M9, scan flip-flop swap and stitching, placement, clock tree, global and
   a draft detailed route for the extraction, the repair stage, the clock swaps, the hold swaps, fill and
@@ -181,8 +185,10 @@ What is closed
 - Hand-off views for A0 and B0 (`make handoff`): GDS, abstract LEF, netlist, SPEF, Liberty per corner for
   func and for shift, and SDC for both modes; the shift models time all 32 scan ports on their chain's clock
   at both corners, and the functional models and a garbled file are refused.
-- Coverage and mutants are in CI through signoff's function checks: on the mended RTL and its bench, 30 of 30
-  mutants and 20 of 20 in control logic caught, 99.35% of lines and 99.02% of branches covered.
+- Coverage and mutants are in CI through signoff's function checks: on the frozen RTL (commit c1106de) and the
+  bench of commit 60baeb5, 30 of 30 mutants and 20 of 20 in control logic caught, 99.36% of lines (1,711 of
+  1,722) and 99.04% of branches (824 of 832) covered (signoff's function checks in CI on a clean clone of
+  commit 60baeb5).
 - C0 flow (`make c0-...`, flow/c0.mk) and D0 flow (`make d0-...`, flow/d0.mk, flow/d0/), each in a build
   folder of its own through A0's stage scripts, with their release runs on the RTL of commit 8c44435 (runs
   release-1-1 and release-1-2). D0's pins and die equal A0's by the floorplan check with A0's pin-only DEF,
@@ -275,7 +281,9 @@ What is open
   in 1,852 s with nothing beside it, on a clean clone of commit b17aefc, 12 passed, 0 failed, in 1,649 s
   with nothing beside it, on a clean clone of commit 203b100 (the walk line before its places were
   renamed), 12 passed, 0 failed, in 1,401 s at the lowest priority beside the start of run release-5, and on
-  a clean clone of commit 9836da9 (the frozen RTL), 12 passed, 0 failed, in 1,374 s with nothing beside it.
+  a clean clone of commit 9836da9 (the frozen RTL), 12 passed, 0 failed, in 1,374 s with nothing beside it,
+  and on a clean clone of commit 60baeb5 (the bench with the fill's set read), 12 passed, 0 failed, in 1,582 s
+  with nothing beside it.
 
 There is one level, so the flat-timing script across a hierarchy that the statement of work
 asks for has nothing to do here.
