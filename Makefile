@@ -52,7 +52,7 @@ xprop-fails: $(XPROP_DIR)/xprop.vvp
 # that is printed when it ends, and the target fails when either half does.
 SIGNOFF_A0_INPUTS := views scan-shift scan-shift-fails clock-skew clock-skew-fails slvt-share-final slvt-share-fails \
 	rtl-cosim rtl-cosim-fails xprop xprop-fails check-floorplan check-floorplan-fails check-constrained-fails
-SIGNOFF_B0_INPUTS := views-b0 b0-touched b0-touched-fails slvt-share-b0 scan-shift-b0
+SIGNOFF_B0_INPUTS := views-b0 b0-touched b0-touched-fails slvt-share-b0 scan-shift-b0 rtl-cosim-b0
 .PHONY: signoff-a0-release signoff-b0-release
 signoff:
 	+$(MAKE) -j 3 signoff-a0-release signoff-b0-release

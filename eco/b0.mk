@@ -1,10 +1,10 @@
 B0_STAGE := $(STAGE)/b0
 B0_CONFIG := signoff/knitting_smmu_b0.toml
 
-# the routed a0 database before fill (after its clock and hold swaps), its extraction, and its final layout that
-# every round is counted against; the swaps moved no wire, so the repaired database's extraction stands for it
-B0_START ?= $(STAGE)/5_5_hold.odb
-B0_SPEF ?= $(STAGE)/5_3_eco.spef
+# the routed a0 database before fill (after its close stage), its extraction, and its final layout that every round
+# is counted against
+B0_START ?= $(STAGE)/5_6_close.odb
+B0_SPEF ?= $(STAGE)/5_6_close.spef
 A0_DEF ?= $(STAGE)/6_final.def
 
 B0_BACKEND := cd $(PROJECT) && STAGE_DIR=$(B0_STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
@@ -12,7 +12,7 @@ B0_ROUND := cd $(PROJECT) && STAGE_DIR=$(B0_STAGE) B0_START=$(B0_START) B0_SPEF=
 	B0_SDC=$(B0_STAGE)/constraints/func.sdc DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
 
 .PHONY: b0-sdc b0-config b0-round-1 b0-round-1-placed b0-finish b0-gds b0-touched b0-touched-placed \
-	b0-touched-fails slvt-share-b0 scan-shift-b0 signoff-b0 views-b0 views-b0-scan-arcs
+	b0-touched-fails slvt-share-b0 scan-shift-b0 rtl-cosim-b0 signoff-b0 views-b0 views-b0-scan-arcs
 
 # the a0 constraints with the b0 period; a hunk that needs an offset or fuzz fails the rule
 B0_SDC := $(B0_STAGE)/constraints/func.sdc $(B0_STAGE)/constraints/shift.sdc
@@ -33,7 +33,7 @@ b0-config: $(B0_SDC)
 
 # round 1: Vt swaps (a cell that they upsize is put back), then sizing and hold only where the swaps fall short,
 # legalized around the unchanged cells and every signal net rerouted; a round of swaps alone moves no wire
-B0_ROUND_1_INPUTS := $(B0_START) $(B0_SPEF) $(B0_SDC) constraints/flow_scan.sdc eco/b0_round_1.tcl flow/corners.tcl
+B0_ROUND_1_INPUTS := $(B0_START) $(B0_SPEF) $(B0_SDC) constraints/flow_scan.sdc eco/b0_round_1.tcl flow/placed_cells.tcl flow/corners.tcl
 # a round of Vt swaps alone lists them, and eco/b0_swap.tcl applies them to the routed database
 B0_SWAP := cd $(PROJECT) && STAGE_DIR=$(B0_STAGE) B0_START=$(B0_START) openroad -no_init -exit -threads $(BACKEND_THREADS)
 $(B0_STAGE)/b0_1.odb: $(B0_ROUND_1_INPUTS) eco/b0_swap.tcl
@@ -48,8 +48,18 @@ b0-round-1: $(B0_STAGE)/b0_1.odb
 
 b0-round-1-placed: $(B0_STAGE)/b0_1_placed.odb
 
-# the last round stands as the stage's repaired database, so that the a0 fill and stream serve unchanged
-$(B0_STAGE)/5_3_eco.odb: $(B0_STAGE)/b0_1.odb
+# the close stage of flow/close.tcl on the last round, against the b0 constraints, read on that round's own
+# extraction, since a round may reroute; it then stands as the stage's repaired database, so that the a0 fill and
+# stream serve unchanged
+$(B0_STAGE)/b0_1.spef: $(B0_STAGE)/b0_1.odb flow/extract.tcl
+	$(call stage,export EXTRACT=b0_1 && $(B0_BACKEND) -log $(B0_STAGE)/b0_1_extract.log flow/extract.tcl)
+
+$(B0_STAGE)/b0_close.odb: $(B0_STAGE)/b0_1.odb $(B0_STAGE)/b0_1.spef $(B0_SDC) flow/close.tcl flow/placed_cells.tcl flow/corners.tcl \
+		constraints/flow_scan.sdc
+	$(call stage,export CLOSE_FROM=$(B0_STAGE)/b0_1.odb CLOSE_SPEF=$(B0_STAGE)/b0_1.spef CLOSE_TO=$@ \
+		SDC_DIR=$(B0_STAGE)/constraints && $(B0_BACKEND) -log $(B0_STAGE)/b0_close.log flow/close.tcl)
+
+$(B0_STAGE)/5_3_eco.odb: $(B0_STAGE)/b0_close.odb
 	cp $< $@
 
 $(B0_STAGE)/6_final.odb $(B0_STAGE)/6_final.def $(B0_STAGE)/6_final.v &: $(B0_STAGE)/5_3_eco.odb flow/finish.tcl
@@ -79,6 +89,10 @@ b0-touched-fails: $(A0_DEF)
 # shift through every chain of the b0 final netlist
 scan-shift-b0: $(B0_STAGE)/6_final.v
 	scripts/scan_shift $(B0_STAGE)/6_final.v $(B0_STAGE)/scan_shift
+
+# the b0 final netlist's drain_start and outputs against the RTL, cycle by cycle (tests/cosim.mk for a0)
+rtl-cosim-b0: $(B0_STAGE)/6_final.v
+	scripts/rtl_cosim $(B0_STAGE)/6_final.v $(BUILD)/rtl_cosim_b0 $(COSIM_CYCLES)
 
 # SLVT share of the last round's cells, against the specification's 28%
 slvt-share-b0: $(B0_STAGE)/6_final.def

@@ -3,16 +3,16 @@ set block [ord::get_db_block]
 
 source flow/corners.tcl
 set ::clock_tree_built 1
+# the a0 extraction; the kit has one rule set, which serves both corners. It is read before the constraints, as
+# signoff reads it, since the SDC's port budgets count from a reference register picked when it is read.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(B0_SPEF)
+}
 read_sdc $::env(B0_SDC)
 read_sdc constraints/flow_scan.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-
-# the a0 extraction; the kit has one rule set, which serves both corners
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(B0_SPEF)
-}
 
 proc report_corners {stage} {
   foreach corner {slow fast} {
@@ -44,11 +44,8 @@ report_units "before repair"
 report_checks -path_delay max -scenes slow -path_group aclk -group_path_count 5 -fields {fanout cap slew} \
   -format full_clock
 
-set before {}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
-}
+source flow/placed_cells.tcl
+set before [cell_places $block]
 
 # the global router follows every change, since resizing a routed database without it crashed in its callback
 global_route -start_incremental
@@ -127,21 +124,7 @@ puts "b0 round 1: $reshaped cells added or changed in outline"
 # only new and resized cells move; every unchanged cell is held where it is. A round of Vt swaps alone moves
 # nothing and is not legalized.
 if {$reshaped} {
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    lassign [$inst getLocation] x y
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] $x $y]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_new_cells $block $before 0
   check_placement -verbose
 }
 

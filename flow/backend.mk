@@ -5,7 +5,7 @@ CTS_TCL ?= flow/cts.tcl
 GLOBAL_ROUTE_TCL ?= flow/global_route.tcl
 BACKEND := cd $(PROJECT) && $(STAGE_VALUES) SDC_DIR=$(SDC_DIR) STAGE_DIR=$(STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
 
-.PHONY: cts global-route route router-markers eco eco-null clock-swap hold-swap finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed \
+.PHONY: cts global-route route router-markers eco eco-null clock-swap hold-swap close finish gds views b0-trial scan-shift scan-shift-fails scan-shift-placed \
 	hold-correlation hold-buffers row-density row-density-final congestion-map views-scan-arcs views-scan-arcs-fails
 
 $(STAGE)/4_cts.odb: $(STAGE)/3_3_detail_place.odb $(CTS_TCL) flow/corners.tcl $(SDC_DIR)/func.sdc \
@@ -30,7 +30,7 @@ $(STAGE)/5_2_markers.txt: $(STAGE)/5_2_route.odb flow/markers.tcl
 router-markers: $(STAGE)/5_2_markers.txt
 
 # repair on the draft route's extracted parasitics; then every signal net is rerouted from its guides
-ECO_INPUTS := $(STAGE)/5_2_route.odb $(STAGE)/5_2_route.spef flow/eco.tcl flow/corners.tcl \
+ECO_INPUTS := $(STAGE)/5_2_route.odb $(STAGE)/5_2_route.spef flow/eco.tcl flow/placed_cells.tcl flow/corners.tcl \
 	$(SDC_DIR)/func.sdc constraints/flow_scan.sdc
 $(STAGE)/5_3_eco.odb: $(ECO_INPUTS)
 	$(call stage,$(BACKEND) -log $(STAGE)/5_3_eco.log flow/eco.tcl)
@@ -56,10 +56,11 @@ clock-swap: $(STAGE)/5_4_clock.odb
 
 # Vt swaps to a slower flavor on the scan input paths that shift-mode hold leaves under its margin at the fast
 # corner, listed on the database after the clock swaps and applied by the same swap script (flow/hold_swap.tcl
-# says why); every wire kept
-$(STAGE)/5_5_hold_swaps.txt: $(STAGE)/5_4_clock.odb $(STAGE)/5_3_eco.spef flow/hold_swap.tcl flow/corners.tcl \
-		$(SDC_DIR)/shift.sdc
-	$(call stage,export CORNERS=fast HOLD_SWAPS=$@ && $(BACKEND) -log $(STAGE)/5_5_hold_swaps.log flow/hold_swap.tcl)
+# says why); every wire kept. The paths that the swaps cannot mend are listed for the close stage.
+$(STAGE)/5_5_hold_swaps.txt $(STAGE)/5_5_hold_inserts.txt &: $(STAGE)/5_4_clock.odb $(STAGE)/5_3_eco.spef \
+		flow/hold_swap.tcl flow/corners.tcl $(SDC_DIR)/shift.sdc
+	$(call stage,export CORNERS=fast HOLD_SWAPS=$(STAGE)/5_5_hold_swaps.txt HOLD_INSERTS=$(STAGE)/5_5_hold_inserts.txt \
+		&& $(BACKEND) -log $(STAGE)/5_5_hold_swaps.log flow/hold_swap.tcl)
 
 $(STAGE)/5_5_hold.odb: $(STAGE)/5_4_clock.odb $(STAGE)/5_5_hold_swaps.txt eco/b0_swap.tcl
 	$(call stage,cd $(PROJECT) && B0_START=$(STAGE)/5_4_clock.odb SWAPS=$(STAGE)/5_5_hold_swaps.txt SWAPPED=$@ \
@@ -67,9 +68,21 @@ $(STAGE)/5_5_hold.odb: $(STAGE)/5_4_clock.odb $(STAGE)/5_5_hold_swaps.txt eco/b0
 
 hold-swap: $(STAGE)/5_5_hold.odb
 
-# fill starts from the database after the clock and hold swaps, or from a configuration's own last round
-# (FINISH_FROM)
-FINISH_FROM ?= 5_5_hold
+# the last change to the routing: slew and functional hold repaired on the extraction of the swapped database
+# (whose wires are the repair stage's), and delay buffers on the scan input paths that the swaps left short; the
+# nets on changed cells are routed again (flow/close.tcl says why)
+CLOSE_INPUTS := flow/close.tcl flow/placed_cells.tcl flow/corners.tcl $(SDC_DIR)/func.sdc constraints/flow_scan.sdc
+$(STAGE)/5_6_close.odb: $(STAGE)/5_5_hold.odb $(STAGE)/5_3_eco.spef $(STAGE)/5_5_hold_inserts.txt $(CLOSE_INPUTS)
+	$(call stage,export CLOSE_FROM=$(STAGE)/5_5_hold.odb CLOSE_SPEF=$(STAGE)/5_3_eco.spef CLOSE_TO=$@ \
+		HOLD_INSERTS=$(STAGE)/5_5_hold_inserts.txt && $(BACKEND) -log $(STAGE)/5_6_close.log flow/close.tcl)
+
+$(STAGE)/5_6_close.spef: $(STAGE)/5_6_close.odb flow/extract.tcl
+	$(call stage,export EXTRACT=5_6_close && $(BACKEND) -log $(STAGE)/5_6_extract.log flow/extract.tcl)
+
+close: $(STAGE)/5_6_close.odb $(STAGE)/5_6_close.spef
+
+# fill starts from the database after the close stage, or from a configuration's own last round (FINISH_FROM)
+FINISH_FROM ?= 5_6_close
 $(STAGE)/6_final.odb $(STAGE)/6_final.def $(STAGE)/6_final.v &: $(STAGE)/$(FINISH_FROM).odb flow/finish.tcl
 	$(call stage,export FINISH_FROM=$(FINISH_FROM) && $(BACKEND) -log $(STAGE)/6_finish.log flow/finish.tcl)
 

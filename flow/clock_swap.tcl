@@ -17,10 +17,10 @@ if {$corner_list ne "slow"} {
 }
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set ::clock_tree_built 1
+read_spef $::env(STAGE_DIR)/5_3_eco.spef
 read_sdc $sdc_dir/func.sdc
 read_sdc constraints/flow_scan.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(STAGE_DIR)/5_3_eco.spef
 sta::find_timing -full_update
 
 set late_ps 40.0

@@ -10,17 +10,17 @@ source flow/corners.tcl
 # the constraints of the configuration being built (SDC_DIR), or the project's
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set ::clock_tree_built 1
+# parasitics extracted from the routed database in a session of their own (flow/extract.tcl); the kit has one
+# rule set, which serves both corners. They are read before the constraints, as signoff reads them, since the
+# SDC's port budgets count from a reference register that it picks from the clock arrivals when it is read.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(STAGE_DIR)/5_2_route.spef
+}
 read_sdc $sdc_dir/func.sdc
 read_sdc constraints/flow_scan.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-
-# parasitics extracted from the routed database in a session of their own (flow/extract.tcl); the kit has one
-# rule set, which serves both corners
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(STAGE_DIR)/5_2_route.spef
-}
 
 proc report_corners {stage} {
   foreach corner {slow fast} {
@@ -36,11 +36,8 @@ proc report_corners {stage} {
 report_corners "routed, before repair"
 
 # every cell as it stands, so that only new and changed cells move
-set before {}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
-}
+source flow/placed_cells.tcl
+set before [cell_places $block]
 
 global_route -start_incremental
 
@@ -53,27 +50,8 @@ if {!$null} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 }
 
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-set changed 0
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  set now [list [[$inst getMaster] getName] $x $y]
-  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
-    incr changed
-  }
-}
+legalize_new_cells $block $before
+set changed [llength [changed_cells $block $before]]
 puts "eco: $changed cells added, resized or moved of [llength [$block getInsts]]"
 
 # The first route is a draft for the extraction (flow/detail_route.tcl), and a routed database read back from

@@ -1,17 +1,21 @@
 # Lists buffers on the scan input paths for a Vt swap to a slower flavor (SLVT to LVT, LVT to RVT) on the routed
 # database, applied by eco/b0_swap.tcl, which keeps every wire. The repair stage repairs hold in functional mode
 # with the scan enable free (constraints/flow_scan.sdc); signoff times shift mode with constraints/shift.sdc, in
-# which each scan_in port's minimum input delay counts from the clock arrival at its reference register. In run
-# a0-route-10 that left scan_in[0] into u_master_port.read_count_q[143]/SI at -0.3 ps in signoff's shift timing
-# at the fast corner, while the repair stage had met hold in its own terms. Here, with the shift constraints
-# alone, the same path reads -9.9 ps, and other paths (functional D pins under the shift case analysis) read
-# down to -3.6 ps that signoff passes, so only paths from the scan inputs are taken.
+# which each scan_in port's minimum input delay counts from the clock arrival at a reference register that the
+# SDC picks when it is read. So the parasitics are read before the SDC, as signoff reads them: with the SDC read
+# first the reference is picked from arrivals without wire delay, and shift hold on the scan_in paths read 5 to 11
+# ps worse than signoff's (runs shift-reference-1 and sdc-order-1). With the parasitics first the flow's figure
+# stood 1.5 ps above signoff's, since OpenSTA leaves the registers behind clock gates out of the reference under
+# the shift case analysis; the margin covers that.
 #
 # Reads the database after the clock swaps and the repaired database's extraction (the swaps move no wire) at the
-# fast corner alone, with the shift constraints, and writes "instance master" lines to HOLD_SWAPS for each hold
-# path from a scan input under margin_ps: the buffer on the path nearest its endpoint whose output reaches that
-# endpoint alone through single-load buffers, so no other path changes, and that has a slower flavor. One swap a
-# path; a path with no such buffer stops the stage. The swapped buffers carry scan shift data alone.
+# fast corner alone, with the shift constraints. For each hold path from a scan input under margin_ps it takes
+# the buffer on the path nearest its endpoint whose output reaches that endpoint alone through single-load
+# buffers, so no other path changes, and that has a slower flavor; the swap is made in this session and every
+# path is timed again, round after round, until none is under the margin or no such buffer is left. It writes
+# "instance master" lines to HOLD_SWAPS (the last flavor of each buffer), and "endpoint slack_ps" lines to
+# HOLD_INSERTS for each path still under the margin once its buffers are spent; the close stage
+# (flow/close.tcl) puts a delay buffer ahead of those endpoints. The swapped buffers carry scan shift data alone.
 read_db $::env(STAGE_DIR)/5_4_clock.odb
 set block [ord::get_db_block]
 source flow/corners.tcl
@@ -20,9 +24,9 @@ if {$corner_list ne "fast"} {
 }
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set ::clock_tree_built 1
+read_spef $::env(STAGE_DIR)/5_3_eco.spef
 read_sdc $sdc_dir/shift.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(STAGE_DIR)/5_3_eco.spef
 sta::find_timing -full_update
 
 set margin_ps 3.0
@@ -59,36 +63,74 @@ proc reaches_alone {inst endpoint} {
 }
 
 set scan_inputs [get_ports scan_in*]
-set paths [find_timing_paths -from $scan_inputs -path_delay min -scenes fast -group_path_count 1000 \
-  -endpoint_path_count 1 -slack_max $margin_ps]
-puts [format "hold swap: %d shift hold paths from the scan inputs under %.1f ps at the fast corner" [llength $paths] \
-  $margin_ps]
+proc short_paths {} {
+  global scan_inputs margin_ps
+  return [find_timing_paths -from $scan_inputs -path_delay min -scenes fast -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $margin_ps]
+}
 
 set swaps {}
-foreach path $paths {
-  set endpoint [get_full_name [get_property $path endpoint]]
-  set slack [get_property $path slack]
-  set chosen ""
-  foreach point [lreverse [get_property $path points]] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+set spent {}
+set max_rounds 4
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set paths [short_paths]
+  puts [format "hold swap: round %d, %d shift hold paths from the scan inputs under %.1f ps at the fast corner" \
+    $round [llength $paths] $margin_ps]
+  set chosen_now {}
+  foreach path $paths {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set chosen ""
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      set master [get_property [get_cells $inst] ref_name]
+      if {[string match "BUF*" $master] && [slower $master] ne "" && ![dict exists $chosen_now $inst]
+          && [reaches_alone $inst $endpoint]} {
+        set chosen $inst
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      if {![dict exists $spent $endpoint]} {
+        puts [format "hold swap: no buffer left to swap on the path to %s (%.1f ps)" $endpoint $slack]
+      }
+      dict set spent $endpoint $slack
       continue
     }
-    set inst [get_full_name [get_cells -of_objects $pin]]
-    set master [get_property [get_cells $inst] ref_name]
-    if {[string match "BUF*" $master] && [slower $master] ne "" && ![dict exists $swaps $inst]
-        && [reaches_alone $inst $endpoint]} {
-      set chosen $inst
-      break
-    }
+    set master [get_property [get_cells $chosen] ref_name]
+    dict set chosen_now $chosen [slower $master]
+    puts [format "hold swap: %s %s to %s, on the path to %s at %.1f ps" $chosen $master [slower $master] $endpoint $slack]
   }
-  if {$chosen eq ""} {
-    error [format "hold swap: no buffer to swap on the path to %s (%.1f ps)" $endpoint $slack]
+  if {![dict size $chosen_now]} {
+    break
   }
-  set master [get_property [get_cells $chosen] ref_name]
-  dict set swaps $chosen [slower $master]
-  puts [format "hold swap: %s %s to %s, on the path to %s at %.1f ps" $chosen $master [slower $master] $endpoint $slack]
+  # the swaps are made here too, so that the next round times the paths as they now stand
+  dict for {inst master} $chosen_now {
+    replace_cell [get_cells $inst] $master
+    dict set swaps $inst $master
+  }
+  sta::find_timing -full_update
 }
+
+# every path under the margin after the last round, with no buffer left or the rounds spent
+set inserts {}
+foreach path [short_paths] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  dict set inserts $endpoint $slack
+  puts [format "hold swap: %s stays at %.1f ps after the swaps, listed for a delay buffer" $endpoint $slack]
+}
+set worst [find_timing_paths -from $scan_inputs -path_delay min -scenes fast -group_path_count 1]
+if {[llength $worst]} {
+  puts [format "hold swap: worst shift hold from a scan input after the swaps %.1f ps, at %s" \
+    [get_property [lindex $worst 0] slack] [get_full_name [get_property [lindex $worst 0] endpoint]]]
+}
+puts [format "hold swap: %d buffers swapped, %d scan input paths still under %.1f ps" [dict size $swaps] \
+  [dict size $inserts] $margin_ps]
 
 set out [open $::env(HOLD_SWAPS) w]
 foreach inst [lsort [dict keys $swaps]] {
@@ -96,3 +138,10 @@ foreach inst [lsort [dict keys $swaps]] {
 }
 close $out
 puts "hold swap: [dict size $swaps] buffers listed in $::env(HOLD_SWAPS)"
+
+set out [open $::env(HOLD_INSERTS) w]
+foreach endpoint [lsort [dict keys $inserts]] {
+  puts $out [format "%s %.2f" $endpoint [dict get $inserts $endpoint]]
+}
+close $out
+puts "hold swap: [dict size $inserts] endpoints listed in $::env(HOLD_INSERTS)"

@@ -169,8 +169,13 @@ What is closed
   commit 60baeb5).
 - Constraints for `func` and `shift`, synthesis, floorplan, macro and pin placement, taps,
   power grid to M9, scan flip-flop swap and stitching, placement, clock tree, global and
-  a draft detailed route for the extraction, the repair stage, the clock swaps, the hold swaps, fill and
-  GDS, all as the project's own Tcl stages (flow/). In run a0-route-10 the draft route ran the router's
+  a draft detailed route for the extraction, the repair stage, the clock swaps, the hold swaps, the close
+  stage, fill and GDS, all as the project's own Tcl stages (flow/). Every stage that times the routed
+  database reads the SPEF before the SDC, as signoff does. The close stage (flow/close.tcl) is the last
+  change to the routing: it repairs slew and functional hold on the extraction of the swapped database and
+  puts delay buffers ahead of the scan input paths that the hold swaps, timed again after each round of
+  swaps, leave under 3 ps; the nets on changed cells are routed again. B0's round ends with the same stage
+  against the B0 constraints. In run a0-route-10 the draft route ran the router's
   passes 0 and 1 (2,833 markers left), and the repair stage's reroute of all 68,084 signal nets after a real
   repair (9 cells) converged to no marker in seven passes.
 - One `make signoff` from a clean checkout: SIGNOFF PASS for A0 and B0 (run release-3, 4 h 41 min).
@@ -200,20 +205,19 @@ What is open
 - A0 and B0 of the frozen RTL (commit c1106de, the walk line) are not signed off. Run release-5, one `make
   signoff` from a clean clone, gave SIGNOFF FAIL for both (runs/release_5.rst):
   - slew: 323.1 ps at SS on `output8611/A`, the input of the port buffer of `m_axi_awaddr[0]` (limit 320 ps),
-    in func and shift. The repair stage keeps 10% of slew margin on the draft route's extraction, and the
-    final route lengthened this net past it. A resize of its driver on the routed database, as a scripted
-    stage, was not tried.
-  - hold: -3.2 ps in shift mode at FF from `scan_in[0]` to `u_master_port.r_entry_q[118]`. The hold-swap stage
-    swapped `scan_in_buffer_0` to RVT from -6.2 ps on the flow's timer and did not time the path again; the
-    swap was not enough. A second swap or a delay cell on that path was not tried.
-  - rtl: 1,937 of 10,905 registers' next states differ or are unproved, on the final netlists of both and
-    on the synthesized netlist of commit c1106de (a run of its own). The check left `u_regs.state` without a partner on both sides although the name is the same in both, and
-    reported `u_regs.drain_start` as differing, as in the C0 and D0 tool rows; `smmu_regs.sv` is
-    byte for byte that of commit dd044e6, whose synthesized netlist passed the same check
-    (runs/release_5.rst). Whether the check or the netlist is at fault is not settled, and this is not a
-    pending row.
-  Run release-4 (commit f741664) had failed only the rtl check, on a naming mismatch that commit c1106de
-  mends. The last signed-off layout, A0 and B0 of the RTL of commit dd044e6 (run release-3), carries the
+    in func and shift, on a net that the repair stage's reroute lengthened after its slew repair;
+  - hold: -3.2 ps in shift mode at FF from `scan_in[0]` to `u_master_port.r_entry_q[118]`, after a Vt swap
+    that the hold-swap stage did not time again;
+  - rtl, on the final netlists of both.
+  The flow now ends with the close stage, and the hold-swap stage times its paths again after each round of
+  swaps; no full run of this flow has been recorded yet. The rtl check fails in the same way on the
+  synthesized netlist of the frozen RTL, twice, and passed on that of commit dd044e6, whose register bridge is
+  the same: the check leaves `u_regs.state` without a partner on both sides, in a second reading of the RTL
+  that recodes it one-hot where the netlist keeps it binary, and then reports `drain_start` as differing,
+  which the co-simulation finds equal in 400,000 cycles (run rtl-check-1). It stands as the tool rows
+  `knitting_smmu:rtl` and `knitting_smmu_b0:rtl` in `signoff/pending`, with `make rtl-cosim` and `make
+  rtl-cosim-b0` as stand-ins; no proof of the netlist against the RTL was made outside signoff.
+  The last signed-off layout, A0 and B0 of the RTL of commit dd044e6 (run release-3), carries the
   starvation of walk engines that bench `bounds` case 7 shows: a head that can issue may wait without bound
   for a walk engine.
 - The plan's 30 ps spread at the `aclk` port registers is not met: 270.7 to 321.3 ps at SS (50.6 ps) in runs
@@ -222,17 +226,13 @@ What is open
   parent branch, and the wire keeps its delay at every corner, so Vt swaps gained less at FF than at SS (run
   a0-clock-1). A tree with those leaves nearer their parent, or a repeater on that wire, needs a new route and
   was not tried.
-- The repair stage, the hold-swap stage and the B0 round read the SDC before the SPEF, so the port budgets
-  count from a reference register (`at_mean_arrival`) chosen on arrivals without wire delays. In shift mode
-  at FF that put the `aclk` reference 11.0 ps early and read the `scan_in[0]` hold path at -9.9 ps where
-  signoff read -0.3 ps; with the SPEF read first the same path reads +1.2 ps, and the rest of the gap is a
-  reference register behind a clock gate that signoff counts and the flow's timer, under the shift case
-  analysis, does not (run shift-reference-1). Under the functional constraints on the final database of
-  run release-2, the SDC-first order reads every input port path 10.4 ps worse at SS and 5.1 ps worse at FF,
-  and every output port path better by the same amounts; register-to-register paths do not move, and the
-  SPEF-first order gives signoff's worst hold path and figure, +2.4 ps (run sdc-order-1). No miss is hidden
-  on this layout; the flow may have added input hold buffers that signoff's order would not need (not
-  counted). The stages are not changed in this layout; reading the SPEF first is open.
+- Under the shift constraints the flow's timer and signoff still pick different reference registers for the
+  port budgets (`at_mean_arrival`): OpenSTA turns off the clock arc of every ICG cell under the shift case
+  analysis, so the registers behind clock gates are left out of the flow's mean. With the SPEF read first, as
+  every stage now reads it, that read the `scan_in[0]` hold path 1.5 ps better than signoff on the layout of
+  run a0-route-10 (run shift-reference-1; with the SDC read first it had read 9.6 ps worse, and port paths
+  in func had moved by 5 to 10 ps, run sdc-order-1). The hold-swap and close stages keep 3 ps on those paths
+  for it; the gap itself is not closed.
 - The hold margin of this layout is thin: +2.4 ps at FF in func and shift (signoff, runs release-2 and release-3), on a
   walker's scan input; the hold-swap stage takes only paths from the scan inputs.
 - Under `constraints/shift.sdc`, whose case analysis holds `scan_en` at 1 on the port, OpenSTA turns off the
@@ -243,9 +243,10 @@ What is open
   shift models hold `scan_en` on the other loads only and leave the gates' enable free.
 - C0 and D0 carry the five defects of the RTL of commit 8c44435, and the starvations of finished walks and of
   walk engines, and are not rebuilt from the mended RTL; bench `bounds` cases 6 and 7 were not run on that RTL.
-- Three sign-off items are open in `signoff/pending`, all tool rows: `knitting_smmu_c0:rtl`,
-  `knitting_smmu_d0:rtl` and `knitting_smmu_d0:frozen`. None was tried again this time: neither C0 nor D0
-  was rebuilt, and their databases are no longer on this machine.
+- Five sign-off items are open in `signoff/pending`, all tool rows: `knitting_smmu:rtl` and
+  `knitting_smmu_b0:rtl` (above), and `knitting_smmu_c0:rtl`, `knitting_smmu_d0:rtl` and
+  `knitting_smmu_d0:frozen`. The last three were not tried again: neither C0 nor D0 was rebuilt, and their
+  databases are no longer on this machine.
   - C0 rtl: the check leaves registers unpartnered whose names are the same in the RTL and the netlist
     (`u_regs.state`, `u_master_port.read_total_q`), and then reports `drain_start`, which is decoded from
     `u_regs.state`, as differing; on B0's netlist of the same logic it partnered them and passed
@@ -317,13 +318,14 @@ more than half of the run.
 | `make route` | the draft detailed route, the router's passes 0 and 1, whose only use is the repair stage's extraction |
 | `make eco` | repair on extracted parasitics of the draft route, then every signal net rerouted from its guides |
 | `make clock-swap` | leaf buffers of late port registers, and the two branch buffers above each, swapped to SLVT on the repaired database with every wire kept (flow/clock_swap.tcl) |
-| `make hold-swap` | buffers on scan input paths whose shift hold at FF is under 3 ps swapped to a slower Vt after the clock swaps, every wire kept (flow/hold_swap.tcl); fill starts from it |
+| `make hold-swap` | buffers on scan input paths whose shift hold at FF is under 3 ps swapped to a slower Vt after the clock swaps, round after round with the paths timed again, every wire kept (flow/hold_swap.tcl); the paths still short are listed for the close stage |
+| `make close` | the last change to the routing (flow/close.tcl): slew repaired to 3% under the limit at SS and functional hold to +1 ps at FF on the extraction of the swapped database, delay buffers ahead of the listed scan input paths, the nets on changed cells routed again, and the database's extraction; fill starts from it |
 | `make eco-null` | the repair stage with no repair, to judge its route on an unchanged database |
 | `make router-markers` | the router's own checker on the draft route as read back, in eight tiles |
 | `make b0-trial` | repair of the routed database against the B0 period, without writing it |
 | `make b0-sdc` | the B0 constraints: eco/b0_sdc.patch applied to copies of func.sdc and shift.sdc |
 | `make b0-config` | the B0 sign-off configuration read by signoff, and the lock |
-| `make b0-round-1` | B0 round 1 on the routed A0 database after its clock and hold swaps: Vt swaps (a cell that the swap move upsizes put back) applied with every wire kept; sizing, buffering and a full reroute only where the swaps leave less than 5 ps |
+| `make b0-round-1` | B0 round 1 on the routed A0 database after its close stage: Vt swaps (a cell that the swap move upsizes put back) applied with every wire kept; sizing, buffering and a full reroute only where the swaps leave less than 5 ps |
 | `make b0-round-1-placed` | the same round stopped before its route (`B0_NO_ROUTE=1`) |
 | `make b0-finish b0-gds` | fill, netlist and GDS of the B0 database, by the A0 scripts |
 | `make b0-touched`, `make b0-touched-fails` | instances the B0 rounds touched against A0 (at most 3%), and a 4% resize refused |
@@ -335,6 +337,7 @@ more than half of the run.
 | `make scan-shift-b0` | the same shift through all 16 chains of the B0 final netlist |
 | `make scan-shift-placed` | shift a pattern through all 16 chains of the placed netlist |
 | `make rtl-cosim`, `make rtl-cosim-fails` | drain_start and the outputs of the final netlist against the RTL, and a netlist with that flip-flop's input tied low refused |
+| `make rtl-cosim-b0` | the same co-simulation on B0's final netlist |
 | `make xprop` | four-state simulation: no control output unknown after reset |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make c0-sdc`, `make c0-config` | C0's constraints (the B0 patch on copies of A0's), and its sign-off configuration read by signoff with the lock |
