@@ -499,3 +499,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - signoff drc, lvs and routing pass for both
      - 9,751 (signoff cell_area_um2)
      - release_5.rst
+   * - rtl-check-1
+     - c1106de and dd044e6
+     - signoff's rtl check alone on the synthesized netlists: c1106de FAIL twice (1,937 of 10,905 registers; ``u_regs.state`` unpartnered on both sides, ``drain_start`` "differs"), dd044e6 PASS; co-simulation of the c1106de netlist PASS (400,000 cycles)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+     - rtl_check_1.rst
