@@ -216,6 +216,14 @@ verdict has not always been stable: in runs a0-route-6 and a0-route-7 it failed 
 database, netlist and RTL of equal digests on which it had passed once, judging ``drain_start`` by a SAT witness
 in which ``u_regs.target``, listed under ``[[retimed]]``, was free on each side. On C0's and D0's netlists of the
 RTL of commit 8c44435 it fails the same way, and those two items stay open in ``signoff/pending`` as tool rows.
+On the frozen RTL (commit c1106de) it fails the same way on the synthesized netlist, in each of two runs, and
+on A0's and B0's final netlists (runs rtl-check-1 and release-5): it leaves ``u_regs.state`` without a partner on
+both sides although both hold registers of that name, and reports ``drain_start`` as differing. The check reads
+the RTL a second time through Yosys's ``fsm`` pass, which recodes ``u_regs.state`` one-hot in eight bits, where
+the netlist keeps the three binary bits. On the synthesized netlist of commit dd044e6, whose register bridge is
+the same, it partnered them and passed. ``knitting_smmu:rtl`` and ``knitting_smmu_b0:rtl`` stand in
+``signoff/pending`` as tool rows, with the co-simulation below (``make rtl-cosim``, ``make rtl-cosim-b0``) as
+their stand-in; no proof of the netlist against the RTL was made outside signoff.
 Beside the check, ``make rtl-cosim`` simulates the RTL and the final netlist side by side (Verilator, two-state, cell models built
 from the ASAP7 Liberty functions) for 400,000 ``aclk`` cycles from reset, with SYNC writes, TLBI commands,
 stalls, both resets and translation traffic whose drains wait on outstanding reads and writes, and compares
@@ -237,8 +245,9 @@ The project's own layout scripts each run beside a bad input that they must refu
      - each SRAM clock pin against the mean arrival of the flip-flops it exchanges data with, 30 ps at most at
        both corners, and the insertion delay at the port registers, on extracted parasitics
      - one TLB way clocked from the port ahead of the tree (``make clock-skew-fails``)
-   * - ``make rtl-cosim``
-     - ``u_regs.drain_start`` and every functional output of the final netlist against the RTL, each cycle
+   * - ``make rtl-cosim``, ``make rtl-cosim-b0``
+     - ``u_regs.drain_start`` and every functional output of A0's or B0's final netlist against the RTL, each
+       cycle
      - the netlist with the flip-flop's D tied low (``make rtl-cosim-fails``)
    * - ``make check-floorplan``
      - utilization at the floorplan, outline, macro and pin placement, scan chain lengths

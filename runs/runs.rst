@@ -509,3 +509,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - not run
      - not measured
      - rtl_check_1.rst
+   * - a0-close-1
+     - c1106de
+     - development build with the flow of commit 92fb773, to the close stage: repair stage with the SPEF read first (25 cells), no clock or hold swap, close stage found ``output8611/A`` at 324.36 ps and added 2 slew buffers; its route was killed for want of memory beside another build's route
+     - +0.053 (flow's timer, before the close stage)
+     - 0
+     - +0.0047 func at FF; shift from the scan inputs +0.0123 (flow's timer)
+     - 0
+     - 0 markers after the repair stage's route
+     - not measured
+     - a0_close_1.rst
