@@ -2,9 +2,9 @@ B0_STAGE := $(STAGE)/b0
 B0_CONFIG := signoff/knitting_smmu_b0.toml
 
 # the routed a0 database before fill (after its close stage), its extraction, and its final layout that every round
-# is counted against
+# is counted against; the swaps moved no wire, so the repaired database's extraction stands for it
 B0_START ?= $(STAGE)/5_6_close.odb
-B0_SPEF ?= $(STAGE)/5_6_close.spef
+B0_SPEF ?= $(STAGE)/5_3_eco.spef
 A0_DEF ?= $(STAGE)/6_final.def
 
 B0_BACKEND := cd $(PROJECT) && STAGE_DIR=$(B0_STAGE) DONT_USE='$(DONT_USE)' openroad -no_init -exit -threads $(BACKEND_THREADS)
@@ -49,15 +49,19 @@ b0-round-1: $(B0_STAGE)/b0_1.odb
 b0-round-1-placed: $(B0_STAGE)/b0_1_placed.odb
 
 # the close stage of flow/close.tcl on the last round, against the b0 constraints, read on that round's own
-# extraction, since a round may reroute; it then stands as the stage's repaired database, so that the a0 fill and
-# stream serve unchanged
+# extraction, since a round may reroute; its swaps applied with every wire kept, it then stands as the stage's
+# repaired database, so that the a0 fill and stream serve unchanged
 $(B0_STAGE)/b0_1.spef: $(B0_STAGE)/b0_1.odb flow/extract.tcl
 	$(call stage,export EXTRACT=b0_1 && $(B0_BACKEND) -log $(B0_STAGE)/b0_1_extract.log flow/extract.tcl)
 
-$(B0_STAGE)/b0_close.odb: $(B0_STAGE)/b0_1.odb $(B0_STAGE)/b0_1.spef $(B0_SDC) flow/close.tcl flow/placed_cells.tcl flow/corners.tcl \
+$(B0_STAGE)/b0_close_swaps.txt: $(B0_STAGE)/b0_1.odb $(B0_STAGE)/b0_1.spef $(B0_SDC) flow/close.tcl flow/corners.tcl \
 		constraints/flow_scan.sdc
-	$(call stage,export CLOSE_FROM=$(B0_STAGE)/b0_1.odb CLOSE_SPEF=$(B0_STAGE)/b0_1.spef CLOSE_TO=$@ \
-		SDC_DIR=$(B0_STAGE)/constraints && $(B0_BACKEND) -log $(B0_STAGE)/b0_close.log flow/close.tcl)
+	$(call stage,export CLOSE_FROM=$(B0_STAGE)/b0_1.odb CLOSE_SPEF=$(B0_STAGE)/b0_1.spef CLOSE_SWAPS=$@ \
+		SDC_DIR=$(B0_STAGE)/constraints && $(B0_BACKEND) -log $(B0_STAGE)/b0_close_swaps.log flow/close.tcl)
+
+$(B0_STAGE)/b0_close.odb: $(B0_STAGE)/b0_1.odb $(B0_STAGE)/b0_close_swaps.txt eco/b0_swap.tcl
+	$(call stage,cd $(PROJECT) && B0_START=$(B0_STAGE)/b0_1.odb SWAPS=$(B0_STAGE)/b0_close_swaps.txt SWAPPED=$@ \
+		STAGE_DIR=$(B0_STAGE) openroad -no_init -exit -threads $(BACKEND_THREADS) -log $(B0_STAGE)/b0_close.log eco/b0_swap.tcl)
 
 $(B0_STAGE)/5_3_eco.odb: $(B0_STAGE)/b0_close.odb
 	cp $< $@

@@ -68,18 +68,19 @@ $(STAGE)/5_5_hold.odb: $(STAGE)/5_4_clock.odb $(STAGE)/5_5_hold_swaps.txt eco/b0
 
 hold-swap: $(STAGE)/5_5_hold.odb
 
-# the last change to the routing: slew and functional hold repaired on the extraction of the swapped database
-# (whose wires are the repair stage's), and delay buffers on the scan input paths that the swaps left short; the
-# nets on changed cells are routed again (flow/close.tcl says why)
-CLOSE_INPUTS := flow/close.tcl flow/placed_cells.tcl flow/corners.tcl $(SDC_DIR)/func.sdc constraints/flow_scan.sdc
-$(STAGE)/5_6_close.odb: $(STAGE)/5_5_hold.odb $(STAGE)/5_3_eco.spef $(STAGE)/5_5_hold_inserts.txt $(CLOSE_INPUTS)
-	$(call stage,export CLOSE_FROM=$(STAGE)/5_5_hold.odb CLOSE_SPEF=$(STAGE)/5_3_eco.spef CLOSE_TO=$@ \
-		HOLD_INSERTS=$(STAGE)/5_5_hold_inserts.txt && $(BACKEND) -log $(STAGE)/5_6_close.log flow/close.tcl)
+# the last timing repair, after every route and swap: Vt swaps of the drivers of pins whose slew at SS is within
+# 3% of the limit, listed on the extraction of the swapped database (whose wires are the repair stage's) and
+# applied by the same swap script, every wire kept (flow/close.tcl says why)
+CLOSE_INPUTS := flow/close.tcl flow/corners.tcl $(SDC_DIR)/func.sdc constraints/flow_scan.sdc
+$(STAGE)/5_6_close_swaps.txt: $(STAGE)/5_5_hold.odb $(STAGE)/5_3_eco.spef $(STAGE)/5_5_hold_inserts.txt $(CLOSE_INPUTS)
+	$(call stage,export CLOSE_FROM=$(STAGE)/5_5_hold.odb CLOSE_SPEF=$(STAGE)/5_3_eco.spef CLOSE_SWAPS=$@ \
+		HOLD_INSERTS=$(STAGE)/5_5_hold_inserts.txt && $(BACKEND) -log $(STAGE)/5_6_close_swaps.log flow/close.tcl)
 
-$(STAGE)/5_6_close.spef: $(STAGE)/5_6_close.odb flow/extract.tcl
-	$(call stage,export EXTRACT=5_6_close && $(BACKEND) -log $(STAGE)/5_6_extract.log flow/extract.tcl)
+$(STAGE)/5_6_close.odb: $(STAGE)/5_5_hold.odb $(STAGE)/5_6_close_swaps.txt eco/b0_swap.tcl
+	$(call stage,cd $(PROJECT) && B0_START=$(STAGE)/5_5_hold.odb SWAPS=$(STAGE)/5_6_close_swaps.txt SWAPPED=$@ \
+		STAGE_DIR=$(STAGE) openroad -no_init -exit -threads $(BACKEND_THREADS) -log $(STAGE)/5_6_close.log eco/b0_swap.tcl)
 
-close: $(STAGE)/5_6_close.odb $(STAGE)/5_6_close.spef
+close: $(STAGE)/5_6_close.odb
 
 # fill starts from the database after the close stage, or from a configuration's own last round (FINISH_FROM)
 FINISH_FROM ?= 5_6_close

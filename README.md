@@ -283,8 +283,9 @@ What is open
   with nothing beside it, on a clean clone of commit 203b100 (the walk line before its places were
   renamed), 12 passed, 0 failed, in 1,401 s at the lowest priority beside the start of run release-5, and on
   a clean clone of commit 9836da9 (the frozen RTL), 12 passed, 0 failed, in 1,374 s with nothing beside it,
-  and on a clean clone of commit 60baeb5 (the bench with the fill's set read), 12 passed, 0 failed, in 1,582 s
-  with nothing beside it.
+  on a clean clone of commit 60baeb5 (the bench with the fill's set read), 12 passed, 0 failed, in 1,582 s
+  with nothing beside it, and on a clean clone of commit f15c5bd (the close stage), 12 passed, 0 failed, in
+  1,826 s at the lowest priority beside the draft route and repair stage of run release-6.
 
 There is one level, so the flat-timing script across a hierarchy that the statement of work
 asks for has nothing to do here.
