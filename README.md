@@ -210,7 +210,11 @@ What is open
     that the hold-swap stage did not time again;
   - rtl, on the final netlists of both.
   The flow now ends with the close stage, and the hold-swap stage times its paths again after each round of
-  swaps; no full run of this flow has been recorded yet. The rtl check fails in the same way on the
+  swaps. Run release-6, a clean clone of commit 92fb773, stopped in the close stage as first built (a repair
+  with new cells and a route of the nets on them): the router stopped with DRT-1231 on the repaired database
+  read back from disk (runs/release_6.rst). The close stage now makes Vt swaps alone, every wire kept; on the
+  same database it swapped the drivers of three pins over 310.4 ps, `output8611/A` (324.4 ps on the flow's
+  timer) among them, to LVT. The rtl check fails in the same way on the
   synthesized netlist of the frozen RTL, twice, and passed on that of commit dd044e6, whose register bridge is
   the same: the check leaves `u_regs.state` without a partner on both sides, in a second reading of the RTL
   that recodes it one-hot where the netlist keeps it binary, and then reports `drain_start` as differing,
