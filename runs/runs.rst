@@ -519,3 +519,13 @@ are estimated from placement. Area is the standard-cell area without macros.
      - 0 markers after the repair stage's route
      - not measured
      - a0_close_1.rst
+   * - release-6
+     - c1106de (frozen)
+     - part 1, clean clone of 92fb773 with an empty HOME: stopped in the close stage's route (DRT-1231), 3 h 19 min; part 2, the same clone moved to 66e722d, stages to the hold swaps kept by digest: close stage by Vt swaps, own scripts pass, SIGNOFF OPEN for A0 (26 passed) and B0 (27 passed), rtl open under tool rows
+     - +0.052 (A0 at signoff); B0 +0.013 at 1.111 ns
+     - 0
+     - +0.0047 (signoff, func and shift at FF, A0 and B0)
+     - 0
+     - signoff drc, lvs and routing pass for both
+     - 9,752 (signoff cell_area_um2)
+     - release_6.rst

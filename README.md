@@ -19,12 +19,16 @@ oldest read of an ARID, the held write) waited without bound (bench `bounds` cas
 all 14 of its orders). Such a head now joins the walk line of plan rule 7, and while the line holds a place
 only its front head starts a walk.
 
-**A0 and B0 of this RTL are not signed off.** Run release-5, one `make signoff` from a clean clone of commit
-c1106de with an empty HOME, built both to GDS and gave SIGNOFF FAIL for both: one pin's slew at SS (323.1 ps on
-the input of `m_axi_awaddr[0]`'s port buffer, limit 320 ps) and one hold path in shift mode at FF (`scan_in[0]`
-to `u_master_port.r_entry_q[118]`, -3.2 ps), and the rtl check (see What is open). Run
-release-4, of commit f741664, had failed only signoff's rtl check, on a naming mismatch of the walk line's
-places that commit c1106de mends. **The last signed-off layout, described below, is that of the RTL of commit
+**A0 and B0 of this RTL are not signed off.** In run release-6 (RTL of commit c1106de, flow of commit 66e722d)
+signoff gave SIGNOFF OPEN for both: every check passed but rtl (A0 26 passed, B0 27 passed), which stands in
+`signoff/pending` as a tool row (see What is open). A0: setup +52.0 ps at SS, hold +4.7 ps at FF in func and
+shift, worst slew 288.2 ps at SS (limit 320), port skew 29.4 ps at FF, IR drop 2.05%, power 79.72 mW, 58,036
+logic cells. B0, by one round of 17 Vt swaps on A0's database: setup +13.2 ps at 1.111 ns, hold +4.7 ps, IR
+drop 2.12%, power 81.99 mW. That run is not one `make signoff` from an empty build folder: its clean clone of
+commit 92fb773 stopped in the close stage's route, and the same clone, moved to commit 66e722d, kept every stage
+up to the hold swaps by its input digest and ran the rest (runs/release_6.rst).
+
+**The last signed-off layout, described below, is that of the RTL of commit
 dd044e6 (run release-3), and it carries the starvation of walk engines.** That RTL mended a starvation of
 finished walks: the completion register took the lowest finished walk engine first (bench `bounds` case 6
 fails on the RTL before it).
@@ -210,11 +214,14 @@ What is open
     that the hold-swap stage did not time again;
   - rtl, on the final netlists of both.
   The flow now ends with the close stage, and the hold-swap stage times its paths again after each round of
-  swaps. Run release-6, a clean clone of commit 92fb773, stopped in the close stage as first built (a repair
-  with new cells and a route of the nets on them): the router stopped with DRT-1231 on the repaired database
-  read back from disk (runs/release_6.rst). The close stage now makes Vt swaps alone, every wire kept; on the
-  same database it swapped the drivers of three pins over 310.4 ps, `output8611/A` (324.4 ps on the flow's
-  timer) among them, to LVT. The rtl check fails in the same way on the
+  swaps. In run release-6 the close stage swapped the drivers of the three pins over 310.4 ps on the flow's
+  timer, `output8611/A` (324.4 ps) among them, from RVT to LVT, every wire kept, and signoff's slew and hold
+  passed for A0 and B0 (SIGNOFF OPEN, rtl open). The close stage as first built, with new cells and a route of
+  the nets on them, stopped that run's clean clone with DRT-1231 on the repaired database read back from disk:
+  the router found 943 markers, metal spacing between the supply rails and clock leaf nets, on nets it had not
+  touched. So a repair that needs a new cell after the repair stage's route (a slew that no Vt swap mends, a
+  scan input path that the hold swaps leave short) now stops the flow instead; none was needed in run
+  release-6. A full `make signoff` of commit 66e722d from an empty build folder has not been run. The rtl check fails in the same way on the
   synthesized netlist of the frozen RTL, twice, and passed on that of commit dd044e6, whose register bridge is
   the same: the check leaves `u_regs.state` without a partner on both sides, in a second reading of the RTL
   that recodes it one-hot where the netlist keeps it binary, and then reports `drain_start` as differing,
