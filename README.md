@@ -296,7 +296,8 @@ What is open
   a clean clone of commit 9836da9 (the frozen RTL), 12 passed, 0 failed, in 1,374 s with nothing beside it,
   on a clean clone of commit 60baeb5 (the bench with the fill's set read), 12 passed, 0 failed, in 1,582 s
   with nothing beside it, and on a clean clone of commit f15c5bd (the close stage), 12 passed, 0 failed, in
-  1,826 s at the lowest priority beside the draft route and repair stage of run release-6.
+  1,826 s at the lowest priority beside the draft route and repair stage of run release-6, and on a clean clone
+  of commit f7f848d (run release-6 recorded), 12 passed, 0 failed, in 1,444 s with nothing beside it.
 
 There is one level, so the flat-timing script across a hierarchy that the statement of work
 asks for has nothing to do here.
